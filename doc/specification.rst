@@ -1,0 +1,381 @@
+Elbe-TRK specification
+======================
+
+Elbe-TRK tracks the carrier frequency of burst downlinks from low-orbit
+satellites. An external L-band down-converter delivers complex baseband at
+80 MSps on the west pads. The samples cross into the 133 MHz core through an
+asynchronous FIFO and are broadcast to ``N_LANES`` correlator lanes. A lane
+runs one burst at a time: it derotates the samples with a carrier NCO that
+ramps at the track's Doppler rate, integrates the pilot tone, decimates to four
+samples per symbol and searches for a 24-symbol sync word. A shared
+frequency-locked loop (FLL) steers every lane from its dumps. At each burst end
+the track's frequency, time and Doppler rate are written back to a 256-track
+table, and a timestamped measurement record is queued for the host, which reads
+it over SPI and solves position from the Doppler history.
+
+The chip is built in IHP SG13G2 with a 56-pad ring, seven single-port SRAMs and
+one hardened lane partition placed ``N_LANES`` times. The port and register
+behaviour that verification needs is given in the interface description
+(Elbe-TRK interface, all sections). This document gives the function, the
+arithmetic and the implementation plan.
+
+Block diagram
+-------------
+
+::
+
+   west pads        west strip          lane column           centre strip            SRAM column (east)
+   samp_i/q/ovf -> trk_sample_capture -> trk_sample_fifo -> sample_* -> trk_lane[0..N-1]
+   samp_clk                               (broadcast)         load_*  <- load sum regs <- trk_predictor <- track state SRAMs
+                                                               fll_*  <-> trk_fll          trk_scheduler  frequency history SRAMs
+                                                               res_*  -> write-back ---->  trk_track_table
+                                                                          trk_timebase  -> trk_meas_fifo -> measurement SRAMs
+   north pads: clk, rst_n, pps                                              trk_regs <-> trk_spi <- east pads
+
+Levels and units
+----------------
+
+======================  ========  ==================================================================
+module                  level     function
+======================  ========  ==================================================================
+``elbe_trk``            top       pad ring, SRAMs, lanes, shared logic
+``trk_lane``            lane      one correlator lane, hardened and placed ``N_LANES`` times
+``trk_nco``             lane      phase and frequency accumulators, rate, sine and cosine table
+``trk_mixer``           lane      complex derotation of each sample
+``trk_pilot_dump``      lane      pilot integrate-and-dump and data-symbol dumps to the FLL
+``trk_decimator``       lane      boxcar decimation by ``D`` to four samples per symbol
+``trk_sync_corr``       lane      96-sample delay line, 24-symbol correlator, peak detector
+``trk_lane_ctrl``       lane      load, burst sequencing, FLL request and correction timing, result
+``trk_sample_capture``  top       pad registers on ``samp_clk``, overrange count
+``trk_sample_fifo``     top       8-entry asynchronous FIFO, overflow count, broadcast register
+``trk_fll``             top       discriminators, loop filter, per-lane state, lanes in fixed order
+``trk_predictor``       top       frequency carry at slot start, rate fit and history at burst end
+``trk_scheduler``       top       track-valid vector, table scan, in-flight check, lane ownership
+``trk_track_table``     top       SRAM wrappers and port arbitration for state and history
+``trk_meas_fifo``       top       256-record measurement FIFO in two SRAMs
+``trk_timebase``        top       sample time, 1PPS synchronizer, second counter
+``trk_spi``             top       SPI slave (mode 0) on ``spi_sclk``, frame handshake into ``clk``
+``trk_regs``            top       registers, ID, interrupt and status
+======================  ========  ==================================================================
+
+Wrappers hide every kit cell and macro: ``trk_sram_256x64``, ``trk_sram_256x48``,
+``trk_clock_gate`` (sg13g2_slgcp_1), ``trk_clock_mux``, ``trk_sync`` (two-flop
+synchronizer), ``trk_reset_sync``, and the pad wrappers ``trk_pad_in``,
+``trk_pad_out`` and ``trk_pad_supply``.
+
+``N_LANES`` is a parameter of ``elbe_trk`` (3 to 5). Its value is set from the
+cell count of the first synthesis (see `Size`_).
+
+Number formats
+--------------
+
+All arithmetic is two's complement. ``>>>`` is an arithmetic shift right
+(rounding toward minus infinity), ``sat_n(x)`` clips ``x`` to the range of an
+``n``-bit signed number, and additions of times are modulo 2^32.
+
+============  =========  ========================================================================
+quantity      width      format and LSB
+============  =========  ========================================================================
+sample        6 + 6      signed I and Q from the pads
+sample time   32         unsigned count of samples taken from the FIFO, 12.5 ns a step
+frequency F   60         signed, 32 integer and 28 fraction bits; ``F[59:28]`` is the NCO phase
+                         step. One integer LSB is 80 MHz / 2^32 = 0.018626 Hz
+rate R        24         signed, 2^-28 of a frequency LSB per sample, 0.0056 Hz/s.
+                         Range +-47 kHz/s
+phase P       32         unsigned, one turn = 2^32. Stored as ``P[31:16]``
+interval      24         unsigned, 16 samples (0.2 us) a step, up to 3.35 s
+history a     18         signed frequency offset, 2^6 frequency LSBs (1.19 Hz) a step
+history b     14         unsigned time offset, 2^13 samples (102.4 us) a step, up to 1.68 s
+============  =========  ========================================================================
+
+The rate and every time in the track table count samples, which the NCO also
+steps on. The product of rate and elapsed time and the rate that the lane ramps
+at are therefore in one unit, and no conversion between the 133 MHz core clock
+and the 80 MHz sample clock is needed anywhere.
+
+Sample path
+-----------
+
+``trk_sample_capture`` registers ``samp_i``, ``samp_q`` and ``samp_ovf`` in
+the pad-side registers on each rising edge of ``samp_clk``. A captured
+``samp_ovf`` of 1 increments a 16-bit saturating overrange counter. Each
+captured sample is written into the FIFO on the next edge. A write into a full
+FIFO drops the sample and increments a 16-bit saturating overflow counter. Both
+counters are Gray coded and read in the core through two-flop synchronizers.
+
+The FIFO holds 8 entries. Its write and read pointers are 4-bit Gray counts,
+each synchronized by two flip-flops into the other domain. The core pops one
+entry in every cycle in which the FIFO is not empty and puts it into the
+broadcast register with ``sample_valid`` high for that one cycle. Because the
+core clock is faster than the sample clock, the FIFO never fills while the
+sample path runs, and no sample is dropped.
+
+The sample time counts broadcast samples. Sample time 0 is the sample that the
+capture registers take at the third rising edge of ``samp_clk`` after ``rst_n``
+rises (the reset synchronizer releases at the second edge). The sample time
+stops while the sample path is in reset, and continues from its last value
+when it is released. The broadcast carries the low 16 bits of the sample time
+(``sample_time``) to every lane.
+
+NCO and mixer
+-------------
+
+At its load a lane takes ``F0`` = predicted frequency, ``R0`` = rate and
+``P0 = phase << 16``. For each burst sample ``n`` (0 is the first):
+
+1. The mixer uses ``k = P[31:24]``, ``C = COS[k]`` and ``S = SIN[k]``, where
+   ``COS[k] = floor(127 cos(2 pi k / 256) + 0.5)`` and
+   ``SIN[k] = floor(127 sin(2 pi k / 256) + 0.5)``.
+2. The derotated sample is ``yi = (xi C + xq S + 64) >>> 7`` and
+   ``yq = (xq C - xi S + 64) >>> 7``, both 8-bit signed (the range is -64 to 64).
+3. The NCO steps: ``P <= P + F[59:28]`` (modulo 2^32), then
+   ``F <= F + sext(R)`` (modulo 2^60).
+4. If sample ``n`` is the last sample of dump ``j`` and a correction from dump
+   ``j - 1`` exists, ``F <= F + sext(dF)`` and ``R <= sat_24(R + dR)`` are
+   applied after step 3.
+
+The phase and frequency accumulators each close in one core cycle, because a
+sample can arrive in every cycle.
+
+Decimation, pilot and symbol dumps
+----------------------------------
+
+The burst has ``BURST_LEN`` samples. The first ``PILOT_LEN`` samples are the
+pilot tone, and the rest are QPSK symbols, starting with the 24-symbol sync
+word. ``D = 2^(3 + DECIM)`` (8 to 64) and ``M = 2^(6 + DUMP)`` (64 to 1024) are
+taken from the DSP configuration register at the load.
+
+* Decimated sample ``j`` is ``dec_j = (sum of y over samples jD .. jD + D - 1) >>> log2(D)``,
+  for I and Q alike.
+* A symbol is four decimated samples. Symbols are counted from sample
+  ``PILOT_LEN``.
+* Pilot dump ``k`` covers samples ``kM .. kM + M - 1`` (all below ``PILOT_LEN``)
+  and is ``(sum of y) >>> (log2(M) - 6)``.
+* Data dump ``k`` is the sum of the four decimated samples of symbol ``k``.
+
+The dumps of a burst are numbered in order, pilot dumps first, and each goes
+to the FLL with its mode (0 pilot, 1 data) and a first flag, which is set on
+the first pilot dump and on the first data dump. The host must set
+``PILOT_LEN`` to a multiple of both ``M`` and ``4D``, and
+``BURST_LEN - PILOT_LEN`` to a multiple of ``4D``; otherwise the result is
+undefined.
+
+Frequency-locked loop
+---------------------
+
+``trk_fll`` takes one dump per cycle. When several lanes present a dump in the
+same cycle, the lowest lane index goes first. For a dump ``d`` of lane ``l``:
+
+* pilot mode: ``u = d``.
+* data mode (fourth power): ``s = d >>> 2``;
+  ``p = ((si^2 - sq^2) >>> 4, (2 si sq) >>> 4)``;
+  ``u = (sat_16((pi^2 - pq^2) >>> 5), sat_16((2 pi pq) >>> 5))``.
+* If the first flag is set, ``e = 0``. Otherwise, with ``v`` the previous ``u``
+  of lane ``l``, ``e = sat_16((vi uq - vq ui) >>> ESHIFT)``.
+* ``dF = sext_40(e K1) << KF`` and ``dR = sat_24((e K2) >>> KR)``, with ``K1``
+  and ``K2`` unsigned 8-bit gains and ``ESHIFT``, ``KF`` and ``KR`` from the FLL
+  configuration register.
+* ``v`` of lane ``l`` becomes ``u``.
+
+The correction goes back to the lane, which applies it at the end of its next
+dump (step 4 above). The correction of a burst's last dump is discarded. The
+FLL answers within 6 + ``N_LANES`` core cycles of a request. The shortest dump
+is 32 samples (a symbol at ``D`` = 8), at least 51 core cycles, so a correction
+always arrives before it is due, and the lane asserts this in the RTL.
+
+Sync correlator
+---------------
+
+Each decimated sample becomes ``q_j = sat_6(dec_j >>> 1)`` and enters a
+96-entry delay line (6-bit I and Q, 1,152 flip-flops). The sync word ``W``
+(48 bits) gives symbol ``k`` (0 sent first) as
+``c_k = (1 - 2 W[2k]) + i (1 - 2 W[2k + 1])``. For ``j >= 95``:
+
+``C_j = sum over k = 0..23 and r = 0..3 of conj(c_k) q_(j - 95 + 4k + r)``
+
+``mag_j = |Re C_j| + |Im C_j|`` (14 bits). The peak is the largest ``mag_j``
+of the burst, at the first ``j`` where it occurs. With no ``j >= 95`` the peak
+magnitude and index are 0.
+
+Burst result
+------------
+
+At the end of sample ``BURST_LEN - 1`` the lane holds ``F_end``, ``R_end`` and
+``P_end``. Once every FLL answer of the burst has arrived, it presents
+``F_end``, ``P_end[31:16]``, the peak magnitude and the peak index on
+``res_*`` until the top accepts them. ``R_end`` is not reported.
+
+Track table and ownership
+-------------------------
+
+The three track-state SRAMs share one address, the track index.
+
+======  =========  =======================================================
+word    bits       field
+======  =========  =======================================================
+ts0     59:0       ``F``, frequency at the end of the last burst
+ts0     62:60      ``points``, valid measured points (0 to 4)
+ts0     63         ``sync_ok`` of the last burst
+ts1     23:0       ``R``, rate
+ts1     47:24      ``interval``
+ts1     63:48      ``phase``, ``P[31:16]`` at the end of the last burst
+ts2     31:0       ``last``, sample time at the end of the last burst
+ts2     63:32      ``next``, sample time at which the next burst starts
+======  =========  =======================================================
+
+The history SRAMs hold three entries ``e0`` (bits 31:0), ``e1`` (63:32) and
+``e2`` (95:64); the first 256x48 holds bits 47:0 and the second bits 95:48.
+Entry bits 31:14 are ``a`` and 13:0 are ``b``. Entry ``i`` is the older
+point ``i + 1`` as its frequency minus the newest frequency (``a``) and the
+newest time minus its time (``b``). Only the first ``points - 1`` entries are
+valid.
+
+The SRAMs are not initialized. A 256-bit track-valid vector in flip-flops,
+cleared by chip reset, decides which tracks are scanned. A track is in flight
+from its slot start until its write-back has been written, or until a
+sample-path reset aborts it. Each lane slot in the scheduler holds the lane's
+owner track and a busy bit for that whole time, so the in-flight check is a
+match against the ``N_LANES`` owner registers.
+
+Scheduler
+---------
+
+The scan visits track indices 0 to 255 in turn and reads ``ts2`` of each valid
+track that is not in flight. The in-flight check is made when the read is
+issued and again when the data is evaluated, and a match at either skips the
+track, so a scan read taken just before a write-back can never commit the same
+burst twice. With ``now`` the sample time and ``d = next - now`` (signed 32
+bits) at evaluation:
+
+* ``d > LEAD`` (1024 samples): not due, skipped.
+* ``64 <= d <= LEAD``: due. If the scheduler is enabled, no sample-path reset
+  is set and a lane is free, this is a slot start on the lowest free lane.
+  Otherwise the track waits for a later visit.
+* ``d < 64``: late. The burst is counted as missed, and ``next`` is advanced by
+  one interval (``next + 16 interval``) in ``ts2``; all other fields are kept.
+  Later visits advance it again until it is due.
+
+A burst that falls due while every lane is busy is therefore missed only once
+its lead has run out, and the track then moves to its next real burst with its
+frequency state unchanged. The host must keep the interval at least 2,048
+samples.
+
+Burst-start load path
+---------------------
+
+A slot start is the clock edge at which the scheduler's commit register takes
+a track index and a lane. The predicted frequency is in that lane's NCO
+frequency register 8 edges later.
+
+====  ===================================================================  ==================
+edge  register that takes the result                                       place
+====  ===================================================================  ==================
+0     commit register (track, lane); drives the SRAM address, no register  scheduler
+1     SRAM address latch                                                   track-state SRAMs
+2     read data at the SRAM pins                                           track table
+3     ``elapsed = (next - last)[31:8]`` (24 bits), ``F``, ``R``, ``phase``  predictor
+4-6   ``R x elapsed``, 24 x 24 bits, three stages                          predictor
+7     ``F_pred = F + (sext(R x elapsed) << 8)``, next to the lanes         top, lane side
+8     NCO frequency, rate, phase and start time in the lane                lane
+====  ===================================================================  ==================
+
+The slot-start read has the highest priority on the track-state SRAMs. The
+lane is clocked from edge 1 on, because the scheduler raises its ``clk_en`` in
+the commit register. The RTL asserts that every commit is followed by a load
+of the same lane exactly 8 edges later. The lane starts the burst at the
+first broadcast sample whose ``sample_time`` equals the low 16 bits of
+``next``.
+
+Burst end and write-back
+------------------------
+
+Lane results are accepted in fixed lane order, one at a time. For track ``t``
+whose burst started at ``start = next`` and ends at
+``end = start + BURST_LEN``:
+
+1. ``sync_ok = (peak magnitude >= SYNC_THRESH)``.
+2. If the host cleared the track's valid bit while it was in flight, nothing is
+   written to the table, and the record is queued with its cancelled flag set.
+3. Otherwise the newest point becomes ``(F_end, end)``. If ``points >= 1``,
+   ``a0 = sat_18((F - F_end) >>> 34)`` and ``b0 = sat_14((end - last) >>> 13)``
+   (``end - last`` unsigned), and the new entries are ``e0 = (a0, b0)``,
+   ``e1 = old e0 + (a0, b0)`` and ``e2 = old e1 + (a0, b0)``, each part
+   saturated alike. ``h = min(points, 3)`` entries are kept, cut at the first
+   entry with a saturated part (``h = 0`` if ``a0`` or ``b0`` saturates).
+   With ``points = 0``, ``h = 0``. Then ``points' = 1 + h``.
+4. With ``n = points'`` and the points ``(t, f) = (0, 0)`` and ``(-b_i, a_i)``
+   for the kept entries: ``St``, ``Sf``, ``Stt`` and ``Stf`` are their sums,
+   ``num = n Stf - St Sf`` and ``den = n Stt - St^2``. If ``n >= 2`` and
+   ``den != 0``, ``R' = sat_24(trunc(num 2^21 / den))``, rounded toward zero.
+   Otherwise ``R' = R``: a new track keeps the host's rate until it has two
+   measured points.
+5. The table takes ``F = F_end``, ``R = R'``, ``phase = P_end[31:16]``,
+   ``last = end``, ``next = start + 16 interval``, ``points = points'`` and
+   ``sync_ok``, and the history takes the new entries.
+6. A measurement record is queued (see the interface description).
+
+The fit's slope is in 2^6 frequency LSBs per 2^13 samples, hence the factor
+2^21 to the rate LSB. The model compares this fit with full-precision
+arithmetic on LEO-like passes.
+
+Clocks and resets
+-----------------
+
+=========  ======  =========  ==================================================
+clock      port    period     registers
+=========  ======  =========  ==================================================
+clk        clk     7.518 ns   core, lanes (through their clock gates)
+samp_clk   west    12.5 ns    capture and FIFO write side
+spi_sclk   east    50 ns      SPI shift register, bit counter, frame register
+scan_clk   clk     40 ns      every register, in shift mode
+=========  ======  =========  ==================================================
+
+The three functional clocks are asynchronous. ``pps``, ``rst_n``, ``irq`` and
+``status`` are asynchronous levels. There are no divided clocks: decimation
+and dumps use enables.
+
+Each domain has its own reset synchronizer, asserted at once and released
+after two edges of its clock. ``spi_cs_n`` high resets only the SPI bit
+counter and shift register. The received-frame register, its request toggle
+and the MISO register are cleared by the chip reset alone, and the frame
+register is overwritten only at the end of the next frame, long after the core
+has taken it.
+
+The sample-path reset (``CTRL[0]``) resets the capture registers, the FIFO,
+the broadcast register, the lanes, the scheduler's lane slots, the load
+pipeline's valid bits and the FLL's per-lane state and pending answers. Bursts
+in flight are aborted, write nothing back and count as missed; no slot start
+is committed while the bit is set; and ``clk_en`` stays high for every lane so
+that the lanes see their reset. A write-back already started completes.
+
+In shift mode (``scan_mode`` = 1) every ``trk_clock_mux`` puts the sample and
+SPI registers on the ``clk`` pad, and ``scan_mode`` holds every reset
+inactive, including the SPI reset from ``spi_cs_n``.
+
+Test and clock gating
+---------------------
+
+Four scan chains run from ``scan_in[k]`` to ``scan_out[k]``. Each lane holds
+four balanced segments, and chain ``k`` passes through segment ``k`` of every
+lane, so the chains stay balanced for any lane count. The top's own flip-flops
+are shared among the four chains by location. Scan ports are declared in the
+RTL at both levels, with the scan outputs tied low until the chains are
+stitched. Each lane has one ``trk_clock_gate`` at its clock root, with
+``clk_en`` as its enable and ``scan_en`` as its test enable. Inferred clock
+gates are not used.
+
+Size
+----
+
+The plan estimates 10,000 cells for the top's own logic and 5,000 for a lane.
+The first synthesis counts (run records, first synthesis) set ``N_LANES``.
+
+Floorplan
+---------
+
+The floorplan is derived in the physical-design section of this document once
+the first synthesis has measured the cell area. The plan's starting point is
+a square die of about 2,310 um with the core edge 360 um inside the die edge,
+the lanes stacked in a west column, a 220 um centre strip for the north-south
+traffic and the seven SRAMs stacked in the east column with their pins facing
+south.
