@@ -157,8 +157,8 @@ The dumps of a burst are numbered in order, pilot dumps first, and each goes
 to the FLL with its mode (0 pilot, 1 data) and a first flag, which is set on
 the first pilot dump and on the first data dump. The host must set
 ``PILOT_LEN`` to a multiple of both ``M`` and ``4D``, and
-``BURST_LEN - PILOT_LEN`` to a multiple of ``4D``; otherwise the result is
-undefined.
+``BURST_LEN - PILOT_LEN`` to a multiple of ``4D``, and ``DUMP`` to 4 or less;
+otherwise the result is undefined.
 
 Frequency-locked loop
 ---------------------
@@ -194,8 +194,9 @@ Each decimated sample becomes ``q_j = sat_6(dec_j >>> 1)`` and enters a
 ``C_j = sum over k = 0..23 and r = 0..3 of conj(c_k) q_(j - 95 + 4k + r)``
 
 ``mag_j = |Re C_j| + |Im C_j|`` (14 bits). The peak is the largest ``mag_j``
-of the burst, at the first ``j`` where it occurs. With no ``j >= 95`` the peak
-magnitude and index are 0.
+of the burst, at the first ``j`` where it occurs, so a burst whose every
+``mag_j`` is 0 reports index 95. With no ``j >= 95`` the peak magnitude and
+index are 0.
 
 Burst result
 ------------
@@ -361,8 +362,10 @@ lane, so the chains stay balanced for any lane count. The top's own flip-flops
 are shared among the four chains by location. Scan ports are declared in the
 RTL at both levels, with the scan outputs tied low until the chains are
 stitched. Each lane has one ``trk_clock_gate`` at its clock root, with
-``clk_en`` as its enable and ``scan_en`` as its test enable. Inferred clock
-gates are not used.
+``clk_en`` as its enable and ``scan_en`` as its test enable. A second
+``trk_clock_gate`` below it clocks the correlator's delay line, which shifts
+once per decimated sample, so its 1,152 flip-flops need no hold multiplexers.
+Its test enable is ``scan_en`` too. Synthesis infers no further clock gates.
 
 Size
 ----
@@ -373,8 +376,9 @@ The first synthesis counts (run records, first synthesis) set ``N_LANES``.
 Floorplan
 ---------
 
-The floorplan is derived in the physical-design section of this document once
-the first synthesis has measured the cell area. The plan's starting point is
+The floorplan, its derivation, the power grid and the scan plan are in the
+Elbe-TRK floorplan, and the pad order and interface budgets in the Elbe-TRK
+pad ring. The starting point is
 a square die of about 2,310 um with the core edge 360 um inside the die edge,
 the lanes stacked in a west column, a 220 um centre strip for the north-south
 traffic and the seven SRAMs stacked in the east column with their pins facing
