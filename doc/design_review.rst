@@ -1,0 +1,227 @@
+Elbe-TRK design review
+======================
+
+Before design work started, the plan was given to reviewers who had no part
+in it and saw only the statement of work and the plan. They worked concrete
+cases through it (area and pin counts against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the hazards of
+the design) and reported only faults they could show. Each row below gives the failing case,
+its severity, the fix as the Elbe-TRK specification now has it, and the test
+or run that covers it. A test marked *planned* does not exist yet.
+
+Testbench runs are named by their plusarg (``+test=basic``, for example).
+A section named in the fix column is one of the Elbe-TRK specification unless
+another document is named.
+
+Architecture review
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 7 30 30
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The SRAM latches its address on its own clock edge. With the track
+       index registered in the SRAM channels first, the data was registered
+       at edge 3 and the lane loaded at edge 10, over the 9-cycle limit.
+     - serious
+     - The scheduler's commit register drives the SRAM address with no
+       register between, the sum register sits next to the lanes, and the
+       lane loads its NCO at edge 8 (specification, Burst-start load path).
+     - RTL assertion that each commit loads its lane 8 edges later
+       (``trk_predictor``, exists). Slack of the load path at the slow
+       corner after placement (planned).
+   * - 2
+     - Two 256x48 macros give 96 bits a track, but four 32-bit frequencies
+       need 128 bits before any time is stored.
+     - serious
+     - The newest point stays in the track-state word. The three older ones
+       are stored as 18-bit frequency and 14-bit time offsets from it
+       (specification, Track table and ownership).
+     - Model fit against full-precision arithmetic
+       (``model/test_model.py``, planned). ``+test=basic`` with uneven burst
+       spacing and a saturated offset (planned).
+   * - 3
+     - A write ends on an SCLK edge and ``spi_cs_n`` may rise 20 ns later,
+       while the core needs up to 22.6 ns (30 ns with a late synchronizer)
+       to take the frame. The chip-select reset cleared the frame first in
+       about one write in three, and its toggle posted a false frame.
+     - serious
+     - ``spi_cs_n`` resets only the bit counter and shift register. The
+       frame register, its toggle and the MISO register are reset by the
+       chip reset alone (specification, Clocks and resets).
+     - ``+test=reset_spi``, with ``spi_cs_n`` rising at the earliest allowed
+       time after every frame, over all core clock phases (planned).
+   * - 4
+     - The tester leaves ``spi_cs_n`` high in shift mode, which held the SPI
+       registers in reset while they were clocked. Their chain segment
+       shifted out a constant.
+     - serious
+     - ``scan_mode`` holds every reset inactive, the SPI reset included
+       (specification, Clocks and resets).
+     - Scan shift simulation through every chain with ``spi_cs_n`` high
+       (planned, not built in this pass).
+   * - 5
+     - The platform maps inferred clock gates to sg13g2_lgcp_1, which has no
+       test enable. In shift, a register behind such a gate is clocked only
+       while its enable flip-flop holds 1, and chain bits are lost.
+     - serious
+     - Each lane has one ``trk_clock_gate`` (sg13g2_slgcp_1) with its test
+       enable on ``scan_en``, and no gate is inferred (specification, Test
+       and clock gating).
+     - CI floorplan and scan check, test enable of each clock gate on
+       ``scan_en`` (``scripts/check_floorplan.py``, exists).
+   * - 6
+     - A sample-path reset with four lanes in bursts idled the lanes, but the
+       scheduler still held them busy, so all later bursts counted as
+       missed until a chip reset. A load in flight arrived during the reset,
+       and one released mid-load took stale FLL corrections.
+     - serious
+     - The sample-path reset also clears the lane slots, the load pipeline's
+       valid bits and the FLL's per-lane state, and blocks slot starts while
+       it is set (specification, Clocks and resets).
+     - ``+test=reset_sample``, with the reset in mid-burst and in each cycle
+       of a load, then a burst in the first cycle after it (planned).
+   * - 7
+     - After reset the SRAMs hold random data, and the first table scan
+       committed random tracks. A track in flight still read as due until
+       its write-back and was committed again or counted as missed about
+       500 times a millisecond.
+     - serious
+     - A 256-bit track-valid vector in flip-flops decides which tracks are
+       scanned, and each due track is matched against the lane owners
+       (specification, Track table and ownership).
+     - Four-state simulation after reset (planned). ``+test=contention``,
+       with a track due again while in flight and all lanes busy (planned).
+   * - 8
+     - One LSB of the 32-bit frequency word is 0.0186 Hz. A rate added to
+       it steps by 1.49 MHz/s against at most 390 Hz/s in a low orbit. Every
+       real rate rounded to zero.
+     - serious
+     - The frequency carries 28 fraction bits below the NCO word, which
+       gives 0.0056 Hz/s a rate step (specification, Number formats).
+     - Model, and ``+test=basic`` with a 390 Hz/s ramp checked against the
+       model's frequency at burst end (planned).
+   * - 9
+     - Outside a 150 um centre strip the lanes and SRAMs block every
+       vertical layer. Its Metal2 and Metal4 gave 624 tracks for about 520
+       crossing wires beside the logic placed in it.
+     - serious
+     - The west strip shrinks to 40 um and the centre strip grows to 220 um
+       (916 tracks), and the predictor and arbitration move into the SRAM
+       channels (Elbe-TRK floorplan, Centre strip).
+     - Global-route congestion map of the first top placement, with its run
+       record (planned).
+   * - 10
+     - The 96-sample delay line is 1,152 scan flip-flops (73,000 um2), and a
+       lane comes to about 124,000 um2, 19% over a 540 x 370 um lane at
+       60%. Four lanes needed 1,850 um of column against a 1,587 um core.
+     - serious
+     - Lanes are planned at 65 to 70% utilization and sized from the
+       first synthesis, and the column widens for five lanes (Elbe-TRK
+       floorplan, Lane outline).
+     - Area table of the first synthesis and the lane's placed utilization
+       (planned).
+   * - 11
+     - With five lanes and one chain for each lane, lane 4 was on no chain.
+       A chain with two lanes misses the 10% balance unless the top has 2.3
+       times a lane's flip-flops.
+     - serious
+     - Each lane holds four segments and chain *k* passes through segment
+       *k* of every lane (specification, Test and clock gating).
+     - CI scan check of chain lengths at the chosen lane count
+       (``scripts/check_floorplan.py``, exists).
+   * - 12
+     - The top's TopMetal1 straps over the whole core landed on the lanes'
+       TopMetal1 supply pins, a short or a spacing error wherever the
+       nets differ.
+     - serious
+     - The top's TopMetal1 stops at the lane outlines, and the lanes are
+       joined from TopMetal2 (Elbe-TRK floorplan, Power grid).
+     - Grid check and DRC of the top (planned, not run in this pass).
+   * - 13
+     - The lane clock-gate enable was given both to the scheduler and to
+       ``trk_lane_ctrl``, which sits behind that gate and would stop its own
+       clock.
+     - minor
+     - The scheduler's ``clk_en`` alone drives the gate (specification, Test
+       and clock gating).
+     - Back-to-back bursts on one lane in ``+test=workload`` (planned).
+   * - 14
+     - The kit has SRAM Liberty at 1.32 V and -55 C, none at -40 C.
+     - minor
+     - The -55 C view serves at the fast corner, and SRAM hold figures say
+       that they rest on it.
+     - Run record of the first fast-corner timing (planned, not run yet).
+   * - 15
+     - The pad-row length was stated without its basis.
+     - minor
+     - 14 pads and two corners take 1,480 um, 1,760 um with the seal-ring
+       offsets (Elbe-TRK floorplan, Die and core).
+     - None needed.
+
+Second review of the plan
+-------------------------
+
+A later review of the plan found five more cases in the scheduler, the
+track commands and the number formats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 7 30 30
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A burst missed with every lane busy, or aborted by a sample-path
+       reset, left its next burst time in the past. The track then read as
+       late at each scan visit and did not run again.
+     - serious
+     - A late track is counted as missed and its next time is advanced by
+       one interval, at each visit until it is due again (specification,
+       Scheduler).
+     - ``+test=contention`` and ``+test=reset_sample``, each with the track
+       running again at its next interval (planned).
+   * - 2
+     - A scan read taken just before a write-back saw the old next time and
+       a free lane, and started the same burst a second time.
+     - serious
+     - The in-flight check is made when the read starts and again when
+       the data is evaluated (specification, Scheduler).
+     - RTL assertion that no commit names a track in flight, active in all runs
+       (planned). The window is one scan position in 256, which a short
+       random run rarely hits, so ``+test=contention`` also times a burst
+       end to the scan's read of the same track (planned).
+   * - 3
+     - A reassigned track kept the points count and history of its former
+       use, and its first rate fits mixed in points that were not its own.
+     - serious
+     - A host state write forces ``points`` to 0, and the host's rate is kept
+       until the track has two new measured points (Elbe-TRK
+       interface, Registers).
+     - ``+test=reassign`` and the model test (planned).
+   * - 4
+     - The write-back of a burst still in flight overwrote the state that the
+       host had just written for a reassigned track.
+     - serious
+     - Clearing the valid bit of a track in flight cancels its write-back,
+       ``TRACK_STAT`` shows whether the track is in flight, and a state write
+       to a track in flight is refused with ``IRQ_STATUS[4]`` (Elbe-TRK
+       interface, Registers).
+     - ``+test=reassign`` (planned).
+   * - 5
+     - One stored rate was applied both to elapsed time in 133 MHz core
+       cycles and to 80 MHz samples in the NCO, so predictions were wrong by
+       the ratio of the clocks.
+     - serious
+     - Every time in the track table counts samples, the unit the NCO steps
+       on (specification, Number formats).
+     - Model test of the rate LSB and ``+test=basic`` (planned).
