@@ -151,7 +151,17 @@ addr     name          acc   fields
 0x29-2C  MEAS_W0-W3    R     record bits 31:0, 63:32, 95:64, 127:96
 =======  ============  ====  ==================================================================
 
-Reset values are 0.
+Reset values are 0. The sample-path reset also clears both SAMPLE_ERR
+counters. IRQ_STATUS[2] is set when the overflow count rises. A new event wins
+over a write-1-to-clear in the same cycle, and a write that clears MISSED or
+MEAS_DROP keeps an event counted in that cycle. PPS_COUNT wraps at 2^16, and
+the other counters saturate at 0xFFFF. ``irq`` and ``status`` are registered.
+
+When one TRACK_CMD write sets several bits, they act in the order clear valid,
+write state, set valid, read. A TRACK_CMD write while a command is pending is
+ignored. The scan and its late path run while the scheduler is disabled, so a
+valid track whose burst passes with the scheduler off is counted as missed and
+moves to its next interval. The enable only gates slot starts.
 
 Track commands take effect within 64 core cycles, well before the next frame.
 A state write always sets ``points`` to 0, whatever the staging holds, so the
@@ -216,7 +226,9 @@ two tracks due at once                  the scan takes them in index order; each
                                         lane is free at its visit
 burst due with every lane busy          waits; missed once it is less than 64 samples from its start
 host write to a track in flight         refused, IRQ_STATUS[4]
-valid bit cleared with track in flight  write-back cancelled, record marked cancelled
+valid bit cleared with track in flight  write-back cancelled, record marked cancelled; a clear
+                                        that meets the write-back's table write waits for it,
+                                        and that burst is written back as usual
 measurement FIFO full                   record dropped, MEAS_DROP counts
 measurement FIFO empty                  MEAS_POP returns bit 31 low
 FLL requests from several lanes         lowest lane first, one a cycle

@@ -71,7 +71,9 @@ Number formats
 
 All arithmetic is two's complement. ``>>>`` is an arithmetic shift right
 (rounding toward minus infinity), ``sat_n(x)`` clips ``x`` to the range of an
-``n``-bit signed number, and additions of times are modulo 2^32.
+``n``-bit signed number (for the unsigned history time offset ``b``, to 0 to
+2^14 - 1), and additions of times are modulo 2^32. The elapsed time of the
+load path is unsigned.
 
 ============  =========  ========================================================================
 quantity      width      format and LSB
@@ -152,6 +154,8 @@ taken from the DSP configuration register at the load.
 * Pilot dump ``k`` covers samples ``kM .. kM + M - 1`` (all below ``PILOT_LEN``)
   and is ``(sum of y) >>> (log2(M) - 6)``.
 * Data dump ``k`` is the sum of the four decimated samples of symbol ``k``.
+  Because every ``y`` lies within -64 to 64, a data dump lies within -256 to
+  256, and the FLL's fourth-power path is built for that range.
 
 The dumps of a burst are numbered in order, pilot dumps first, and each goes
 to the FLL with its mode (0 pilot, 1 data) and a first flag, which is set on
@@ -314,6 +318,11 @@ whose burst started at ``start = next`` and ends at
    ``last = end``, ``next = start + 16 interval``, ``points = points'`` and
    ``sync_ok``, and the history takes the new entries.
 6. A measurement record is queued (see the interface description).
+
+``sync_ok`` uses SYNC_THRESH as it stands when the result is taken, and the
+burst length is the one the lane took at its load. History entries that are
+not kept are written as 0. The write-back takes about 90 core cycles from the
+result to the table write, and a lane slot stays busy until then.
 
 The fit's slope is in 2^6 frequency LSBs per 2^13 samples, hence the factor
 2^21 to the rate LSB. The model compares this fit with full-precision
