@@ -1,0 +1,38 @@
+# Lane abstract and timing views
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common/kit.tcl
+source $flow_dir/common/checks.tcl
+set results $::env(RESULTS)
+set corner $::env(CORNER)
+
+# Drop the driving cells from the constraints, because the timing model would
+# count the clock port's driver into every arc. Drop the derates too, so that
+# the view holds plain delays and the top derates the lane like any other cell.
+set source [open $::env(SDC)]
+set view_sdc $results/abstract_$corner.sdc
+set sink [open $view_sdc w]
+foreach line [split [read $source] "\n"] {
+  if {![regexp {^\s*(set_driving_cell|set_timing_derate)\M} $line]} {
+    puts $sink $line
+  }
+}
+close $source
+close $sink
+
+# Time the lane behind its own clock tree, one corner in this session
+read_db $results/4_clock.odb
+read_kit_liberty $corner 0
+read_sdc_strict $view_sdc
+set_kit_wires
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+write_timing_model -library_name trk_lane_$corner $results/trk_lane_$corner.lib
+puts "timing view: $results/trk_lane_$corner.lib"
+
+# Write the abstract once, with every used layer blocked over the lane
+if {$corner eq "slow_1p08V_125C"} {
+  write_abstract_lef -bloat_occupied_layers $results/trk_lane.lef
+  puts "abstract: $results/trk_lane.lef"
+}
