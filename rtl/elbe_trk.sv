@@ -1,7 +1,7 @@
 // Elbe-TRK chip top
 
 module elbe_trk #(
-  parameter int N_LANES = 4
+  parameter int N_LANES = 3
 ) (
   input  logic       samp_clk,
   input  logic [5:0] samp_i,
