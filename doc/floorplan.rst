@@ -1,42 +1,58 @@
 Elbe-TRK floorplan
 ==================
 
-The chip is a square die with a core-limited pad ring. Inside the core the
+Elbe-TRK is a square die with a core-limited pad ring. Inside the core the
 regions follow the data flow from west to east: the sample capture strip
-behind the west pads, a column of correlator lanes, a centre strip for the
-shared logic and the north-south traffic, and a column of seven SRAMs against
-the east edge with the SPI and register logic below it. The lanes are hardened
-blocks with a separate power grid, and the top joins them from TopMetal2.
+behind the west pads, a column of three correlator lanes, a centre strip for
+the shared logic and the north-south traffic, and a column of seven SRAMs
+against the east edge with the SPI and register logic below it. The lanes are
+hardened blocks with their own power grid, and the top joins them from
+TopMetal2.
 
-Sizes in this document are estimates from the plan until the first synthesis
-has measured the cell area. Where a figure is measured, the table says so.
+The floorplan scripts compute the die, the core and the lane outline from the
+synthesized netlists, so you rerun the flow rather than edit sizes. The
+figures below come from three runs on the current RTL with ``N_LANES`` = 3:
+
+* the synthesis run, which synthesized the lane and then the chip against the
+  lane's timing view,
+* the lane run, from the lane floorplan through its clock tree and its
+  abstract and timing views at the three corners,
+* the chip run, from the chip floorplan through global placement, repair and
+  global route.
 
 Die and core
 ------------
 
-The core is sized for 56% utilization, counted as the area of all standard
-cells of every level (fill and decap excluded) plus the SRAMs, over the top's
-core area on the routed design. The SRAM area comes from the kit's LEF. The
-cell area includes scan and about 15% for the clock tree and repair.
+The core is sized for 56% utilization on the routed chip. Utilization counts
+all standard cells of every level (fill and decap excluded) plus the SRAMs,
+over the top's core area. The scripts take the cell area of each netlist, add
+what the scan flip-flops add when the plain flip-flops are swapped for them,
+and allow 15% on top of that for clock trees and repair.
 
-========================================  =================  ===============
-item                                      plan estimate      first synthesis
-========================================  =================  ===============
-cells of one lane                         124,000 um2        not yet run
-cells of four lanes                       496,000 um2        not yet run
-cells of the top                          304,000 um2        not yet run
-all standard cells                        800,000 um2        not yet run
-5 x 256x64 SRAM (784.48 x 118.78 um)      465,903 um2        from LEF
-2 x 256x48 SRAM (596.48 x 118.78 um)      141,700 um2        from LEF
-cells and SRAMs                           1,407,602 um2      not yet run
-core at 56%                               2,513,576 um2      not yet run
-========================================  =================  ===============
+=============================================  ==============  ==============
+item                                           area            source
+=============================================  ==============  ==============
+cells of one lane                              142,557 um2     synthesis run
+scan flip-flops of one lane, added             26,650 um2      synthesis run
+three lanes                                    507,622 um2     synthesis run
+cells of the top                               400,088 um2     synthesis run
+scan flip-flops of the top, added              59,135 um2      synthesis run
+all standard cells                             966,845 um2
+with 15% for clock trees and repair            1,111,872 um2
+5 x 256x64 SRAM (784.48 x 118.78 um)           465,903 um2     kit LEF
+2 x 256x48 SRAM (596.48 x 118.78 um)           141,700 um2     kit LEF
+cells and SRAMs                                1,719,474 um2
+core at 56%                                    3,070,489 um2
+=============================================  ==============  ==============
 
-A square of 2,513,576 um2 has a side of 1,585.4 um. Rounded up to whole rows
-(3.78 um) and sites (0.48 um), the core is 1,587.84 um wide (3,308 sites) and
-1,587.60 um tall (420 rows), which gives 55.8%.
+A square of 3,070,489 um2 has a side of 1,752.3 um. Core sizes go in steps of
+30.24 um, the least common multiple of the 3.78 um row and the 0.48 um site,
+so that rows, sites and tracks line up across the die. The core is rounded up
+to 58 steps, 1,753.92 um (464 rows, 3,654 sites), which gives 55.9% with the
+planned growth.
 
-The distance from the die edge to the core edge is built up as follows.
+The core edge sits 362.88 um inside the die edge, the 361 um below rounded up
+to 12 steps.
 
 =====================================  ==========
 item                                   distance
@@ -44,79 +60,83 @@ item                                   distance
 seal ring offset                       70 um
 bond pad (bondpad_70x70)               70 um
 pad cell depth (sg13g2_io LEF)         180 um
-core ring and clearance                41 um
+core ring (8 + 10 + 4 + 10 um)         32 um
+clearance                              9 um
 die edge to core edge                  361 um
 =====================================  ==========
 
-The die is therefore 2,310 um square, with the core centred in it. Each side
-holds 14 pads of 80 um and two corner cells of 180 um, 1,480 um in all, or
-1,760 um with the 140 um offset at both ends. That is well below 2,310 um,
-so the die stays core-limited and the pads are spread at about 119 um.
+================  ======================================
+item              value
+================  ======================================
+core              1,753.92 x 1,753.92 um (3.076 mm2)
+die               2,479.68 x 2,479.68 um (6.149 mm2)
+================  ======================================
 
-When the first synthesis has run, you fill in the measured cell area above
-and repeat the arithmetic. The outline is then fixed at RTL freeze.
+Each side holds 14 pads of 80 um and two corner cells of 180 um, 1,480 um in
+all, or 1,760 um with the 140 um offset at both ends. That is well below the
+die side, so the die stays core-limited. The pads are spread at a pitch of
+127 um.
+
+The lane is built before the chip is synthesized against its views, so the
+lane floorplan cannot count the top's cells. It takes the top's cells with
+their scan flip-flops (459,076 um2, from a synthesis of the same RTL against
+the previous lane views) and the SRAM area as typed-in figures, and records
+its own area for the chip floorplan. The chip floorplan counts its own cells,
+computes the core again, and stops if the lanes were built for another core.
+The current netlist gives 459,223 um2 and the same 58 steps. If it stops, you
+copy the top and SRAM areas that it prints into the lane floorplan and rerun
+the lane.
 
 Regions
 -------
 
-====  ==================  =========  ========================================================
-no.   region              width      contents
-====  ==================  =========  ========================================================
-1     west strip          40 um      capture registers behind the west pads, the sample FIFO
-                                     at mid-height, broadcast registers
-2     lane column         540 um     ``N_LANES`` lanes stacked north to south, 30 um channels
-                                     between them, each lane R0 or MX
-3     centre strip        about      FLL, timebase, the sum registers of the load path, the
-                          220 um     clock trunk south from the ``clk`` pad
-4     SRAM column         784.48 um  seven SRAMs at R0, pins facing south into 90 um channels
-                                     that hold each macro's address and data registers
-5     south-east corner   784.48 um  SPI, registers, record assembly, measurement FIFO
-                                     control, below the SRAM column and next to the east pads
-====  ==================  =========  ========================================================
+====  ==================  ===========  =====================================================
+no.   region              width        contents
+====  ==================  ===========  =====================================================
+1     west strip          40 um        capture registers behind the west pads, the sample
+                                       FIFO at mid-height, broadcast registers
+2     lane column         478.56 um    three lanes stacked north to south at R0, with
+                                       30.24 um channels between them
+3     centre strip        450.9 um     FLL, timebase, the sum registers of the load path,
+                                       the clock trunk south from the ``clk`` pad
+4     SRAM column         784.48 um    seven SRAMs at R0, pins facing south into 90 um
+                                       channels that hold each macro's address and data
+                                       registers
+5     south-east corner   784.48 um    SPI, registers, record assembly, measurement FIFO
+                                       control, below the SRAM column and next to the east
+                                       pads
+====  ==================  ===========  =====================================================
 
-With the SRAM column placed against the east core edge, the centre strip
-takes what is left between it and the lane column, 223.36 um for the core
-above.
+The centre strip is what the lane column and the SRAM column leave of the core
+width. It is wider than the plan's 220 um because the lanes came out narrower
+and the core wider than estimated.
 
 Lane outline
 ------------
 
-A lane is planned at 65 to 70% utilization of the lane core. Its width is
-set by the lane column, and its height is a whole number of rows, so that the
-lanes sit on the top's rows. The lane core is inset 4.8 um on the east and
-west sides and one row on the north and south sides.
+The lane height is set so that the three lanes and the two channels between
+them fill the core height. The lane width then follows from the lane's cell
+area at 65% of the lane core, so that clock tree and repair leave the lane
+under 70%. The lane core is inset ten sites (4.8 um) on the east and west
+sides and one row on the north and south sides.
 
-==================================  =====================
-item                                four lanes (estimate)
-==================================  =====================
-lane cells                          124,000 um2
-lane width                          540.00 um
-lane core width                     530.40 um
-rows of cells at 67%                93
-lane height (93 + 2 rows)           359.10 um
-utilization of the lane core        66.5%
-lane column height used             1,526.40 um
-==================================  =====================
+===========================================  ==================  ===============
+item                                         value               source
+===========================================  ==================  ===============
+core height less two channels of 30.24 um    1,693.44 um
+lane height (149 rows)                       563.22 um
+lane core height (147 rows)                  555.66 um
+lane core width (977 sites)                  468.96 um
+lane width (997 sites)                       478.56 um
+lane core area                               260,582 um2
+utilization at synthesis                     64.9%               synthesis run
+utilization after placement and repair       66.9%               lane run
+utilization after clock tree and repair      69.0%               lane run
+lane column height used                      1,750.14 um
+===========================================  ==================  ===============
 
-Four lanes and three channels leave about 61 um of the column free, which is
-split between its north and south ends.
-
-The lane count is chosen after the first synthesis (3 to 5). The core then
-follows the total area at 56%, and the lane column changes its width rather
-than the core growing taller than it is wide. The SRAM column and the centre
-strip keep their widths.
-
-======  =================  ==========  ====================  ===================
-lanes   cells (estimate)   core side   lane outline          lane column height
-======  =================  ==========  ====================  ===================
-3       676,000 um2        1,515.8 um  471.36 x 412.02 um    1,296.1 um
-4       800,000 um2        1,587.6 um  540.00 x 359.10 um    1,526.4 um
-5       924,000 um2        1,655.6 um  603.36 x 306.18 um    1,650.9 um
-======  =================  ==========  ====================  ===================
-
-With five lanes the lane core reaches 70%. With three lanes the SRAM column
-leaves only 54 um below its last channel, and the south-east logic also uses
-that channel.
+One row (3.78 um) of the column is left free at its south end. A larger lane
+grows wider, never taller, so the lane count alone sets the height.
 
 The ``sample_*`` pins are on the lane's west edge, facing the west strip. All
 other pins are on its east edge, facing the centre strip, with ``clk`` at
@@ -125,24 +145,32 @@ mid-height next to the lane's clock gate. Nothing is routed across a lane.
 Centre strip
 ------------
 
-Lanes and SRAMs block the vertical routing layers everywhere else. All
-north-south signals between the units therefore use the centre strip's Metal2
-and Metal4. Both layers are vertical with a pitch of 0.48 um in the technology
-LEF (sg13g2_tech.lef).
+Lanes and SRAMs block the vertical routing layers everywhere else, so all
+north-south signals between the units use the centre strip's Metal2 and
+Metal4. Both layers are vertical at a pitch of 0.48 um, which gives 939 tracks
+on each, 1,878 in all, for about 520 wires of lane, load, record and host
+traffic and the strip's own logic.
 
-=========================================  ==========
-item                                       tracks
-=========================================  ==========
-Metal2, 220 um at 0.48 um                  458
-Metal4, 220 um at 0.48 um                  458
-lost under four TopMetal1 straps           about 48
-left for signals                           about 868
-lane, load, record and host traffic        about 520
-=========================================  ==========
+The chip run's global route keeps 30% of every layer from Metal2 to Metal5 in
+reserve for the detailed router.
 
-The table uses the plan's 220 um. That leaves about 350 tracks for the logic
-placed in the strip. The global-route congestion map of the first top
-placement shows whether this is enough.
+=================================================  ==================================
+result of the chip run's global route              value
+=================================================  ==================================
+gcell edges over the reserved capacity             1,448, by 2,119 tracks in all
+gcell edges over the full capacity                 none
+use of the reserved capacity, all layers           19.4%
+tightest area                                      120% of the reserved capacity
+share of the die above the reserved capacity       0.5%
+=================================================  ==================================
+
+The edges over the reserve are not in the strip itself. They gather at the
+east edge of the middle lane, where its pins meet the strip, and at the pin
+corners of the SRAMs, the tightest at the south-west corner of the lower
+history SRAM (1,512 to 1,541 um east, 1,138 to 1,166 um north). The usage,
+the tightest area and the share of the die come from a verbose repeat of the
+same global route on the chip run's placement, which gave 2,099 tracks over
+the reserve instead of 2,119.
 
 SRAM column
 -----------
@@ -160,43 +188,45 @@ order  macro                            use                   channel below it h
 =====  ===============================  ====================  ======================================
 
 Each SRAM with its channel takes 208.78 um, 1,461.46 um for all seven. The
-south-east corner takes the remaining 126 um and the last channel. The two
-history SRAMs are 188 um narrower than the others and sit against the east
-edge, which leaves room for predictor cells on their west side. Each SRAM
-has a 5 um placement halo on its north, east and west sides.
+south-east corner takes the remaining 292.46 um below the last channel. The
+two history SRAMs are 188 um narrower than the others and sit against the
+east edge, which leaves room for predictor cells on their west side. Every
+macro, lanes included, has a keep-out of ten sites (4.8 um) at its sides and
+one row above and below it. The lane channels carry soft blockages, so that
+only repair buffers are placed there.
 
 Power grid
 ----------
 
-The top's grid stops at the lane outlines on all layers below TopMetal2.
-A lane has a separate grid, whose TopMetal1 straps are the lane's supply
-pins, and the top's TopMetal2 straps cross the lanes and connect to them.
+The top's grid stops at the lane outlines on every layer below TopMetal2. A
+lane has its own grid, whose TopMetal1 straps are the lane's supply pins, and
+the top's TopMetal2 straps cross the lanes and connect to them.
 
 =====  ============  ==========  ========  =============  ==================================================
 level  layer         direction   width     pitch          where
 =====  ============  ==========  ========  =============  ==================================================
-top    TopMetal1     ring        10 um     5 um spacing   around the core, joined to the 14 core supply pads
-top    TopMetal2     ring        10 um     5 um spacing   around the core
-top    TopMetal2     horizontal  4.0 um    40.32 um       whole core, over the lanes too
-top    TopMetal1     vertical    2.2 um    100.8 um       outside the lanes, with one pair in the west strip
-top    Metal5        horizontal  4.0 um    3 pairs each   over each SRAM, crossing its Metal4 supply stripes
+top    TopMetal1     ring        10 um     4 um spacing   east and west sides of the core, joined to the
+                                                          core supply pads
+top    TopMetal2     ring        10 um     4 um spacing   north and south sides of the core
+top    TopMetal2     horizontal  4.0 um    60.48 um       whole core, over the lanes too
+top    TopMetal1     vertical    4.0 um    60.48 um       whole core outside the lanes
+top    Metal5        horizontal  2.0 um    10.08 um       over each SRAM, crossing its Metal4 supply stripes
 top    Metal1        horizontal  0.44 um   every row      top rows
 lane   TopMetal1     vertical    4.0 um    40.32 um       whole lane, the lane's supply pins
 lane   Metal1        horizontal  0.44 um   every row      lane rows
 =====  ============  ==========  ========  =============  ==================================================
 
-The pitch is that of one ``VDD`` and ``VSS`` pair. The ring uses TopMetal1
-on its east and west sides and TopMetal2 on its north and south sides.
+The pitch is that of one ``VDD`` and ``VSS`` pair. The ring sits 8 um outside
+the core edge.
 
 Note that the top's TopMetal1 straps must not enter a lane outline. A top
 strap over a lane would land on the lane's TopMetal1 straps, a short where
-the nets differ and a spacing error elsewhere.
+the nets differ and a spacing error elsewhere. The chip run's floorplan has
+no TopMetal1 shape over a lane, and 28 TopMetal2 straps of each net cross the
+lanes.
 
 Each SRAM carries ``VDD!``, ``VSS!`` and ``VDDARRAY!`` as vertical Metal4
-stripes, 2.81 um wide and 5.62 um apart. ``VDDARRAY!`` joins ``VDD``. Most
-``VDD!`` stripes stop 38.8 um from the pin edge and ``VDDARRAY!`` starts at
-45.5 um, so one Metal5 pair lies in the lower band and two lie over the
-array.
+stripes, 2.81 um wide and 5.62 um apart. ``VDDARRAY!`` joins ``VDD``.
 
 The widths above are a starting point. The static IR-drop run on the routed
 chip, with the workload's activity at the typical corner, decides them.
@@ -215,12 +245,6 @@ lane: lane pins to its cells                       1.0%    12 mV
 total on each rail                                 3.0%    36 mV
 =================================================  ======  =========
 
-A script of the project checks the DC current density of each grid segment
-and via against the technology LEF (for example 2 mA/um on Metal2 to Metal5,
-16 mA/um on TopMetal2 and 0.4 mA a cut on Via1 to Via4). The kit's pad views
-give no current rating for the supply pads, and the pads are checked only
-through the metal of their supply connections.
-
 Scan
 ----
 
@@ -232,22 +256,63 @@ from south to north, and each band is stitched west and back east, which
 brings both ends of a segment to the lane's east edge. The top's flip-flops
 are shared among the four chains by location.
 
-With *L* flip-flops in a lane and *T* in the top, chain *k* holds about
-``N_LANES x L / 4 + T / 4`` flip-flops. Segments of one lane differ by one
-flip-flop at most, and so do the four shares of the top. The chains therefore
-differ by at most ``N_LANES + 1`` flip-flops for any lane count from 3 to 5,
-far inside the 10% balance. The delay line alone puts 1,152 flip-flops in a
-lane, at least 288 in each segment.
+==========================================  =====================  ===========
+item                                        flip-flops             source
+==========================================  =====================  ===========
+lane                                        1,836                  lane run
+lane segments                               459, 459, 459, 459     lane run
+top                                         4,074                  chip run
+top shares                                  1,018 or 1,019         chip run
+chains                                      2,395 or 2,396         chip run
+==========================================  =====================  ===========
 
 Each lane has one ``trk_clock_gate`` (sg13g2_slgcp_1) at its clock root, with
-``clk_en`` from the scheduler as its enable and ``scan_en`` as its test
-enable. No other clock gate is inferred.
+``clk_en`` from the scheduler as its enable, and a second one for the
+correlator's delay line. Both have ``scan_en`` as their test enable.
+
+Placement results
+-----------------
+
+Timing is at the slow corner (slow_1p08V_125C) with the scan flip-flops in
+place, 5% on-chip variation and 250 ps setup uncertainty. The chip is timed
+with ideal clocks and the lanes' timing views, which carry each lane's own
+clock tree.
+
+=====  ===========================================  =========  =======
+level  stage                                        WNS        TNS
+=====  ===========================================  =========  =======
+lane   placed and repaired                          +1.296 ns  0
+lane   behind its clock tree, repaired              +1.238 ns  0
+chip   placed and repaired                          +0.502 ns  0
+chip   after global route                           +0.284 ns  0
+=====  ===========================================  =========  =======
+
+The lane tree has a latency of 1.38 to 1.42 ns and 34 ps of skew. The worst
+lane path adds the frequency rate into the NCO's corrected step
+(``u_nco.rate[0]`` to ``u_nco.corrected_step[40]``). The worst chip path runs
+from the measurement FIFO's lower SRAM (5.41 ns clock to output) over a long
+wire to ``u_meas_fifo.popped_record[21]``, and the next ones are the FLL's
+squaring stage (``u_fll.dump_q`` to ``u_fll.square_q``).
+
+The chip's utilization after placement and repair is 56.4%. Repair grew the
+top's cells by 28% (to 588,891 um2) and the clock tree grew each lane by 6%
+(to 179,818 um2), 16.7% over all cells against the planned 15%. The top's
+clock tree and the routing repair will add to that. A core one step larger
+(1,784.16 um) would give 54.5%, so 58 steps stays nearest to 56%.
 
 What was run
 ------------
 
-Nothing in this document comes from a synthesized or placed design yet. The
-SRAM, pad and layer figures are read from the kit's LEF files. The CI
-floorplan and scan check holds the placed lane and top to the utilization,
-keep-outs, pin sides, macro orientations, chains and routing layers given
-here.
+Both levels were synthesized, the lane was taken through its clock tree and
+its views, and the chip through global route, all at the slow corner only.
+The CI floorplan and scan check passed on the placed lane and on the placed
+chip. The top's clock tree, detailed routing, hold at the fast corner, the
+IR-drop run, DRC and sign-off have not been run at this floorplan.
+
+The functional constraints of the chip leave ``rst_n``, ``pps``,
+``scan_in[3:0]`` and ``scan_out[3:0]`` without an input or output delay, and
+the placement gate stops on the nine endpoints that this leaves
+unconstrained. The chip run therefore used those constraints with input
+delays against ``clk`` on ``rst_n`` and ``pps`` (0 ns) and on ``scan_in[3:0]``
+(0 to 3 ns), and an output delay on ``scan_out[3:0]`` (0 to -3 ns), until the
+functional constraints cover these ports.

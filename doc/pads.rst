@@ -52,8 +52,8 @@ by these names.
 Pad order
 ---------
 
-The pads of a side are spread evenly between its corners. A 2,310 um die
-leaves 1,670 um between the corners, which gives a pitch of about 119 um.
+The pads of a side are spread evenly between its corners. The 2,479.68 um die
+leaves 1,839.68 um between the corners, which gives a pitch of about 127 um.
 
 West side, north to south:
 

@@ -379,16 +379,21 @@ Its test enable is ``scan_en`` too. Synthesis infers no further clock gates.
 Size
 ----
 
-The plan estimates 10,000 cells for the top's own logic and 5,000 for a lane.
-The first synthesis counts (run records, first synthesis) set ``N_LANES``.
+The plan estimated 10,000 cells for the top's own logic and 5,000 for a lane.
+The first synthesis counted 26,007 cells at the top (1,253 of them buffers and
+ties) and 7,397 in a lane (227). Three lanes give 48,198 cells in all, four
+55,595 and five 62,992, so ``N_LANES`` is 3, the count nearest the planned
+30,000. The total is still 60% over that figure. Most of the excess is in the
+FLL's six multipliers, the predictor's load and fit arithmetic and the
+correlator, which the function needs, so nothing was cut or added to meet it.
 
 Floorplan
 ---------
 
 The floorplan, its derivation, the power grid and the scan plan are in the
 Elbe-TRK floorplan, and the pad order and interface budgets in the Elbe-TRK
-pad ring. The starting point is
-a square die of about 2,310 um with the core edge 360 um inside the die edge,
-the lanes stacked in a west column, a 220 um centre strip for the north-south
-traffic and the seven SRAMs stacked in the east column with their pins facing
-south.
+pad ring. With three lanes the die is 2,479.68 um square (6.149 mm2) and the
+core 1,753.92 um square, 362.88 um inside the die edge, sized for 56%
+utilization from the first synthesis. Three lanes of 478.56 x 563.22 um are
+stacked in the west column, the centre strip is about 451 um wide, and the
+seven SRAMs are stacked in the east column with their pins facing south.

@@ -4,6 +4,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/kit.tcl
 source $flow_dir/common/checks.tcl
 source $flow_dir/common/scan.tcl
+source $flow_dir/common/outline.tcl
 set results $::env(RESULTS)
 
 # Read the netlist and constraints
@@ -16,35 +17,37 @@ set_kit_dont_use
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Sum the cell area, with what the scan twins add
-set cell_area 0.0
-set scan_area 0.0
-set db [ord::get_db]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  set cell_area [expr {$cell_area + $area}]
-  if {[dict exists $scan_twins [$master getName]]} {
-    set twin [$db findMaster [dict get $scan_twins [$master getName]]]
-    set scan_area [expr {$scan_area + [$twin getWidth] * [$twin getHeight] / double($dbu * $dbu) - $area}]
-  }
-}
+# Sum the lane's cells with what the scan twins add
+lassign [block_cell_area] cell_area scan_area
+set lane_area [expr {$cell_area + $scan_area}]
 
-# Size the outline at 65% of the core, so that the clock tree and repair leave
-# the lane under 70%. The height of 120 rows stacks four lanes and three 30 um
-# channels in the top's core, so a larger lane grows wider, never taller.
+# Size the chip core as the top floorplan will. The lane is built before the top
+# is synthesized against its views, so the top's own cells with their scan twins
+# and the SRAMs are typed in from a synthesis of the top with three lanes. The
+# top floorplan stops if its own count gives another core.
+set lanes 3
+set top_area 459076
+set sram_area 607602
+set chip_core [chip_core_side [expr {$top_area + $lanes * $lane_area}] $sram_area]
+
+# Stack the lanes and their channels in the chip core height, and size the lane
+# core at 65%, so that the clock tree and repair leave the lane under 70%
 set utilization 0.65
-set site_width 0.48
-set row_height 3.78
-set lane_height [expr {120 * $row_height}]
+set lane_height [stacked_lane_height $chip_core $lanes]
 set margin_x [expr {10 * $site_width}]
 set margin_y $row_height
 set core_height [expr {$lane_height - 2 * $margin_y}]
-set sites [expr {int(ceil(($cell_area + $scan_area) / $utilization / $core_height / $site_width))}]
+set sites [expr {int(ceil($lane_area / $utilization / $core_height / $site_width))}]
 set lane_width [expr {($sites + 20) * $site_width}]
+puts [format "chip core %.2f um for %d lanes, top %.0f um2, SRAMs %.0f um2" $chip_core $lanes $top_area $sram_area]
 puts [format "lane outline: cells %.0f um2, scan %.0f um2, %.2f x %.2f um, %.1f%% of the core" \
   $cell_area $scan_area $lane_width $lane_height \
-  [expr {100 * ($cell_area + $scan_area) / ($core_height * $sites * $site_width)}]]
+  [expr {100 * $lane_area / ($core_height * $sites * $site_width)}]]
+
+# Record the lane's area for the top floorplan's check
+set record [open $results/trk_lane_area.tcl w]
+puts $record "set lane_area $lane_area"
+close $record
 
 # Make the rows and tracks
 initialize_floorplan -site CoreSite \

@@ -32,9 +32,8 @@ proc on_tracks {x y} {
 }
 
 # Stack the lanes in the west column from the north, behind the 40 um sample
-# strip, with 30 um channels between them
+# strip, with channels of eight rows between them
 set sample_strip 40.0
-set lane_channel 30.0
 set lanes [instances_of trk_lane]
 lassign [master_size [lindex $lanes 0]] lane_width lane_height
 set column_height [expr {[llength $lanes] * $lane_height + ([llength $lanes] - 1) * $lane_channel}]
