@@ -1,0 +1,88 @@
+{
+  "top": "trk_lane",
+  "files": [
+    "rtl/trk_lane.sv",
+    "rtl/trk_lane_ctrl.sv",
+    "rtl/trk_nco.sv",
+    "rtl/trk_mixer.sv",
+    "rtl/trk_pilot_dump.sv",
+    "rtl/trk_decimator.sv",
+    "rtl/trk_sync_corr.sv",
+    "rtl/trk_clock_gate.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.518,
+      "target_ns": 7.518
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "elbe_trk_tb",
+    "files": [
+      "rtl/trk_clock_mux.sv",
+      "rtl/trk_fll.sv",
+      "rtl/trk_meas_fifo.sv",
+      "rtl/trk_pad_in.sv",
+      "rtl/trk_pad_out.sv",
+      "rtl/trk_pad_supply.sv",
+      "rtl/trk_predictor.sv",
+      "rtl/trk_regs.sv",
+      "rtl/trk_reset_sync.sv",
+      "rtl/trk_sample_capture.sv",
+      "rtl/trk_sample_fifo.sv",
+      "rtl/trk_scheduler.sv",
+      "rtl/trk_spi.sv",
+      "rtl/trk_sram_256x48.sv",
+      "rtl/trk_sram_256x64.sv",
+      "rtl/trk_sync.sv",
+      "rtl/trk_timebase.sv",
+      "rtl/trk_track_table.sv",
+      "rtl/elbe_trk.sv",
+      "tb/elbe_trk_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.gen_lane[0].u_lane",
+    "plusargs": [
+      "+test=workload",
+      "+test=basic",
+      "+test=contention",
+      "+test=fifo_full",
+      "+test=reassign",
+      "+test=reset_chip",
+      "+test=reset_spi",
+      "+test=reset_sample",
+      "+test=reset_min",
+      "+test=load_bound",
+      "+test=in_flight"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/elbe_trk_model.py",
+  "macros": [],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/trk_lane.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

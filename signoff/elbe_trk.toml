@@ -1,0 +1,98 @@
+# Elbe-TRK chip
+
+include = "signoff/elbe_trk.limits.toml"
+design = "designs/elbe_trk.json"
+patience = 3
+
+[files]
+synth = "build/synth/elbe_trk/elbe_trk.v"
+def = "build/pd/elbe_trk/6_final.def"
+gds = "build/pd/elbe_trk/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/elbe_trk.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/elbe_trk_shift.sdc"]
+
+# Pad views at each corner's core voltage
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "trk_lane"
+lef = "build/pd/trk_lane/trk_lane.lef"
+gds = "build/pd/trk_lane/6_final.gds"
+lib = { slow = "build/pd/trk_lane/trk_lane_slow_1p08V_125C.lib", typical = "build/pd/trk_lane/trk_lane_typ_1p20V_25C.lib", fast = "build/pd/trk_lane/trk_lane_fast_1p32V_m40C.lib" }
+report = "build/signoff/trk_lane/report.json"
+
+# Output pads see the board's 10 pF, above their Liberty limit of 2.1 pF and inside their tables (to 15 pF)
+[[timing.macro_pin]]
+name = ["u_pad_spi_miso.u_cell/pad", "u_pad_irq.u_cell/pad", "u_pad_status_*.u_cell/pad", "u_pad_scan_out_*.u_cell/pad"]
+reason = "the board load of 10 pF is set by the specification and lies within the pad's delay tables, which reach 15 pF"
+
+# Sample path FIFO pointers and error counts
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sample_fifo.write_gray", "u_sample_fifo.read_gray", "u_sample_fifo.overflow_gray", "u_sample_capture.overrange_gray"]
+reason = "Gray-coded FIFO pointers and saturating counts, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sample_fifo.entries"]
+reason = "FIFO words, read only below the synchronized write pointer"
+
+# SPI frame handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_spi.frame_toggle"]
+reason = "frame request toggle into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spi.frame"]
+reason = "frame register, read by the core once the synchronized toggle changes and held until the next frame ends"
+
+[[crossing]]
+scheme = "static"
+from = ["u_regs.response"]
+reason = "read response, written by the core at least 400 ns before the next frame shifts it out and held through that frame"
+
+# Resets and 1PPS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_regs.sample_reset"]
+reason = "chip reset pin and the sample-path reset bit, asserted at once and released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["u_reset_core.stage_2"]
+reason = "synchronized core reset, which clears the SPI frame register and toggle; its release is not synchronized to spi_sclk, and a frame that ends at that moment is open"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pps"]
+reason = "1PPS pin into a two-flop synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched through the lanes after the floorplan"
