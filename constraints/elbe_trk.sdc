@@ -53,6 +53,10 @@ set asynchronous_inputs [get_ports {rst_n pps scan_in[*]}]
 set_max_delay 7.518 -ignore_clock_latency -from $asynchronous_inputs
 set_false_path -hold -from $asynchronous_inputs
 
+# Launch them from the core clock at its pin, so that each path is clocked and
+# the bound above applies to it rather than leaving it unconstrained.
+set_input_delay -clock clk 0.0 $asynchronous_inputs
+
 # Sample clock into the core
 # The FIFO write pointer and the error counts cross in Gray code into two-flop synchronizers, and the FIFO words are read only behind the pointer. Bound every path to one core cycle so that no Gray bit overtakes another or the data.
 set_max_delay 7.518 -ignore_clock_latency -from [get_clocks samp_clk] -to [get_clocks clk]
