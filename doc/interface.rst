@@ -115,41 +115,41 @@ Registers
 
 Addresses are 7 bits. Unlisted addresses read 0 and ignore writes.
 
-=======  ============  ====  ==================================================================
-addr     name          acc   fields
-=======  ============  ====  ==================================================================
-0x00     ID            R     [31:16] 0x4554, [15:8] version 0x01, [7:0] N_LANES
-0x01     CTRL          RW    [0] sample-path reset, [1] scheduler enable
-0x02     STATUS        R     [4:0] lane busy, [8] sample-path reset active,
-                             [24:16] measurement FIFO count (0 to 256)
-0x03     IRQ_STATUS    R/W1C [0] FIFO count >= IRQ_THRESH (level), [1] burst missed,
-                             [2] sample overflow, [3] record dropped, [4] track write refused
-0x04     IRQ_ENABLE    RW    [4:0] one enable for each IRQ_STATUS bit
-0x05     IRQ_THRESH    RW    [8:0]
-0x08     BURST_LEN     RW    [15:0] samples a burst
-0x09     PILOT_LEN     RW    [15:0] pilot samples at the start of a burst
-0x0A     DSP_CFG       RW    [1:0] DECIM (D = 2^(3 + DECIM)), [6:4] DUMP (M = 2^(6 + DUMP), 0 to 4)
-0x0B     SYNC_LO       RW    [23:0] sync word bits 23:0
-0x0C     SYNC_HI       RW    [23:0] sync word bits 47:24
-0x0D     SYNC_THRESH   RW    [13:0]
-0x0E     FLL_CFG       RW    [4:0] ESHIFT, [11:8] KF, [15:12] KR, [23:16] K1, [31:24] K2
-0x10     TIME          R     sample time
-0x11     PPS_COUNT     R     [15:0] 1PPS edges since chip reset, [16] at least one seen
-0x12     PPS_TIME      R     sample time at the last 1PPS edge
-0x13     MISSED        R/W   [15:0] missed bursts, saturating; a write clears it
-0x14     SAMPLE_ERR    R     [15:0] samples dropped at the FIFO, [31:16] overrange samples
-0x15     MEAS_DROP     R/W   [15:0] records dropped with the FIFO full; a write clears it
-0x18     TRACK_SEL     RW    [7:0] track for the commands below
-0x19     TRACK_CMD     W     [0] read state and history into the staging registers,
-                             [1] write the staging registers to the state,
-                             [2] set valid, [3] clear valid
-0x19     TRACK_STAT    R     [0] valid, [1] in flight, [2] command pending
-0x1A-1F  TRACK_W0-W5   RW    staging: ts0[31:0], ts0[63:32], ts1[31:0], ts1[63:32], ts2[31:0], ts2[63:32]
-0x20-22  HIST_W0-W2    R     staging: history bits 31:0, 63:32, 95:64
-0x28     MEAS_POP      R     pops the oldest record into MEAS_W0-W3; [31] a record was popped,
-                             [8:0] FIFO count before the pop
-0x29-2C  MEAS_W0-W3    R     record bits 31:0, 63:32, 95:64, 127:96
-=======  ============  ====  ==================================================================
+=======  ============  =====  ==================================================================
+addr     name          acc    fields
+=======  ============  =====  ==================================================================
+0x00     ID            R      [31:16] 0x4554, [15:8] version 0x01, [7:0] N_LANES
+0x01     CTRL          RW     [0] sample-path reset, [1] scheduler enable
+0x02     STATUS        R      [4:0] lane busy, [8] sample-path reset active,
+                              [24:16] measurement FIFO count (0 to 256)
+0x03     IRQ_STATUS    R/W1C  [0] FIFO count >= IRQ_THRESH (level), [1] burst missed,
+                              [2] sample overflow, [3] record dropped, [4] track write refused
+0x04     IRQ_ENABLE    RW     [4:0] one enable for each IRQ_STATUS bit
+0x05     IRQ_THRESH    RW     [8:0]
+0x08     BURST_LEN     RW     [15:0] samples a burst
+0x09     PILOT_LEN     RW     [15:0] pilot samples at the start of a burst
+0x0A     DSP_CFG       RW     [1:0] DECIM (D = 2^(3 + DECIM)), [6:4] DUMP (M = 2^(6 + DUMP), 0 to 4)
+0x0B     SYNC_LO       RW     [23:0] sync word bits 23:0
+0x0C     SYNC_HI       RW     [23:0] sync word bits 47:24
+0x0D     SYNC_THRESH   RW     [13:0]
+0x0E     FLL_CFG       RW     [4:0] ESHIFT, [11:8] KF, [15:12] KR, [23:16] K1, [31:24] K2
+0x10     TIME          R      sample time
+0x11     PPS_COUNT     R      [15:0] 1PPS edges since chip reset, [16] at least one seen
+0x12     PPS_TIME      R      sample time at the last 1PPS edge
+0x13     MISSED        R/W    [15:0] missed bursts, saturating; a write clears it
+0x14     SAMPLE_ERR    R      [15:0] samples dropped at the FIFO, [31:16] overrange samples
+0x15     MEAS_DROP     R/W    [15:0] records dropped with the FIFO full; a write clears it
+0x18     TRACK_SEL     RW     [7:0] track for the commands below
+0x19     TRACK_CMD     W      [0] read state and history into the staging registers,
+                              [1] write the staging registers to the state,
+                              [2] set valid, [3] clear valid
+0x19     TRACK_STAT    R      [0] valid, [1] in flight, [2] command pending
+0x1A-1F  TRACK_W0-W5   RW     staging: ts0[31:0], ts0[63:32], ts1[31:0], ts1[63:32], ts2[31:0], ts2[63:32]
+0x20-22  HIST_W0-W2    R      staging: history bits 31:0, 63:32, 95:64
+0x28     MEAS_POP      R      pops the oldest record into MEAS_W0-W3; [31] a record was popped,
+                              [8:0] FIFO count before the pop
+0x29-2C  MEAS_W0-W3    R      record bits 31:0, 63:32, 95:64, 127:96
+=======  ============  =====  ==================================================================
 
 Reset values are 0. The sample-path reset also clears both SAMPLE_ERR
 counters. IRQ_STATUS[2] is set when the overflow count rises. A new event wins

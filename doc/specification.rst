@@ -272,17 +272,17 @@ A slot start is the clock edge at which the scheduler's commit register takes
 a track index and a lane. The predicted frequency is in that lane's NCO
 frequency register 8 edges later.
 
-====  ===================================================================  ==================
-edge  register that takes the result                                       place
-====  ===================================================================  ==================
-0     commit register (track, lane); drives the SRAM address, no register  scheduler
-1     SRAM address latch                                                   track-state SRAMs
-2     read data at the SRAM pins                                           track table
-3     ``elapsed = (next - last)[31:8]`` (24 bits), ``F``, ``R``, ``phase``  predictor
-4-6   ``R x elapsed``, 24 x 24 bits, three stages                          predictor
-7     ``F_pred = F + (sext(R x elapsed) << 8)``, next to the lanes         top, lane side
-8     NCO frequency, rate, phase and start time in the lane                lane
-====  ===================================================================  ==================
+====  ======================================================================  ==================
+edge  register that takes the result                                          place
+====  ======================================================================  ==================
+0     commit register (track, lane), which drives the SRAM address directly   scheduler
+1     SRAM address latch                                                      track-state SRAMs
+2     read data at the SRAM pins                                              track table
+3     ``elapsed = (next - last)[31:8]`` (24 bits), ``F``, ``R``, ``phase``    predictor
+4-6   ``R x elapsed``, 24 x 24 bits, three stages                             predictor
+7     ``F_pred = F + (sext(R x elapsed) << 8)``, next to the lanes            top, lane side
+8     NCO frequency, rate, phase and start time in the lane                   lane
+====  ======================================================================  ==================
 
 The slot-start read has the highest priority on the track-state SRAMs. The
 lane is clocked from edge 1 on, because the scheduler raises its ``clk_en`` in
