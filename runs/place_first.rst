@@ -25,14 +25,14 @@ top        die 2,479.68 um, core 1,753.92 um        56.3% placed and repaired
 Timing
 ------
 
-===========================================  ============  =========
-stage                                        worst slack  TNS
-===========================================  ============  =========
-lane, placed and repaired                    +1.261 ns    0
-lane, behind its clock tree                  +1.231 ns    0
-top, placed and repaired                     +0.478 ns    0
-top, after global route                      +0.237 ns    0
-===========================================  ============  =========
+==============================  ============  =====
+stage                           worst slack   TNS
+==============================  ============  =====
+lane, placed and repaired       +1.261 ns     0
+lane, behind its clock tree     +1.231 ns     0
+top, placed and repaired        +0.478 ns     0
+top, after global route         +0.237 ns     0
+==============================  ============  =====
 
 Both levels are inside the 5% target (no worse than -0.38 ns). The worst
 top path runs from the measurement FIFO's SRAM into the popped-record
