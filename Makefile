@@ -202,3 +202,6 @@ ci:
 
 clean:
 	rm -rf $(SYNTH)/trk_lane $(SYNTH)/elbe_trk $(SYNTH)/sizes $(PD_LANE) $(PD_TOP) $(SIM)
+
+# Routing, views and the project's own checks
+include $(sort $(wildcard mk/*.mk))
