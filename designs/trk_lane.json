@@ -64,7 +64,8 @@
       "+test=reset_sample",
       "+test=reset_min",
       "+test=load_bound",
-      "+test=in_flight"
+      "+test=in_flight",
+      "+test=overflow"
     ]
   },
   "spec": "doc/specification.rst",
