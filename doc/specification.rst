@@ -286,7 +286,9 @@ edge  register that takes the result                                          pl
 
 The slot-start read has the highest priority on the track-state SRAMs. The
 lane is clocked from edge 1 on, because the scheduler raises its ``clk_en`` in
-the commit register. The RTL asserts that every commit is followed by a load
+the commit register. ``clk_en`` is also high during the chip reset and the
+sample-path reset, so that every lane register takes its reset at a clock
+edge, as a simulation that starts with the reset already asserted needs. The RTL asserts that every commit is followed by a load
 of the same lane exactly 8 edges later. The lane starts the burst at the
 first broadcast sample whose ``sample_time`` equals the low 16 bits of
 ``next``.

@@ -77,6 +77,7 @@ module trk_scheduler #(
   logic                 start_slot;
   logic                 start_late;
   logic [N_LANES-1:0]   slot_running;
+  logic                 reset_clocking;
   logic [N_LANES-1:0]   slot_writeback;
   logic [N_LANES-1:0]   slot_kept;
   logic [N_LANES-1:0]   slot_aborted;
@@ -250,8 +251,21 @@ module trk_scheduler #(
     end
   end
 
+  // Clock the lanes through the chip reset
+  //
+  // A gated lane sees no edge while its enable is low, and a simulation that
+  // starts with the reset already low applies it only at an edge, so keep
+  // the gates open until the first edge after the reset ends.
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      reset_clocking <= 1'b1;
+    end else begin
+      reset_clocking <= 1'b0;
+    end
+  end
+
   // Keep lanes clocked while the sample path is in reset so that they see it.
-  assign clk_en = slot_running | {N_LANES{sample_reset}};
+  assign clk_en = slot_running | {N_LANES{sample_reset | reset_clocking}};
   assign lane_busy = slot_busy;
 
   // Count missed bursts
