@@ -16,7 +16,7 @@ TOP_RTL := $(call design_files,designs/elbe_trk.json)
 BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/elbe_trk.json"))["bench"]["files"]))')
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(arg.replace("+test=", "") for arg in json.load(open("designs/elbe_trk.json"))["bench"]["plusargs"]))')
 
-.PHONY: help synth-lane synth-top synth-sizes equiv-lane equiv-lane-placed bench model-test \
+.PHONY: help xcheck synth-lane synth-top synth-sizes equiv-lane equiv-lane-placed bench model-test \
         signoff-design-lane signoff-design-top signoff-early-lane signoff-early-top \
         signoff-lane signoff-top signoff place-lane place-lane-full abstract-lane place-top \
         images check-floorplan ci clean
@@ -92,8 +92,8 @@ place-lane-full: $(PD_LANE)/3_place.odb
 $(PD_LANE)/4_clock.odb: $(PD_LANE)/3_place.odb flow/lane/clock.tcl $(FLOW_COMMON)
 	$(LANE_ENV) $(PNR_RUN) flow/lane/clock.tcl 2>&1 | tee $(PD_LANE)/4_clock.log
 
-# Lane abstract and one timing view a corner, each in its own session
-$(PD_LANE)/trk_lane_%.lib: $(PD_LANE)/4_clock.odb flow/lane/abstract.tcl $(FLOW_COMMON)
+# Lane abstract and one timing view a corner from the routed lane, each in its own session
+$(PD_LANE)/trk_lane_%.lib: $(PD_LANE)/6_final.odb $(PD_LANE)/trk_lane.spef flow/lane/abstract.tcl $(FLOW_COMMON)
 	$(LANE_ENV) CORNER=$* $(PNR_RUN) flow/lane/abstract.tcl 2>&1 | tee $(PD_LANE)/abstract_$*.log
 
 $(PD_LANE)/trk_lane.lef: $(PD_LANE)/trk_lane_slow_1p08V_125C.lib
@@ -156,6 +156,10 @@ bench: $(TOP_RTL) $(BENCH)
 	  tail -1 $(SIM)/$$run.log | grep -q "BENCH PASS" || exit 1; \
 	done
 
+# Four-state reset check: no control output unknown after reset
+xcheck:
+	bash tools/xcheck_reset.sh
+
 # Reference model
 model-test:
 	python3 -m pytest -q model
@@ -164,10 +168,10 @@ model-test:
 SIGNOFF_DIR ?= build/signoff
 
 signoff-design-lane:
-	signoff run signoff/trk_lane.toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_DIR)/ci/trk_lane
+	signoff run signoff/trk_lane.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_DIR)/ci/trk_lane
 
 signoff-design-top:
-	signoff run signoff/elbe_trk.toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_DIR)/ci/elbe_trk
+	signoff run signoff/elbe_trk.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_DIR)/ci/elbe_trk
 
 signoff-early-lane: $(PD_LANE)/2_place_global.odb
 	signoff run signoff/trk_lane.toml --early $(PD_LANE)/2_place_global.def -j $(THREADS) --out $(SIGNOFF_DIR)/trk_lane.early
@@ -185,7 +189,7 @@ signoff: signoff-top
 
 # Continuous integration, every step counted
 CI_STEPS := signoff-design-lane signoff-design-top place-lane-full equiv-lane-placed \
-            signoff-early-lane signoff-early-top check-floorplan model-test
+            signoff-early-lane signoff-early-top check-floorplan xcheck model-test
 
 ci:
 	@passed=0; failed=0; \

@@ -5,3 +5,12 @@ place_first_lane,placed and repaired,1.261,0,,,,175037,
 place_first_lane,clock tree,1.231,0,,,,,
 place_first_top,placed and repaired,0.478,0,,,,583785,
 place_first_top,global route,0.237,0,,0,,583785,
+route_lane,global route,1.121,0,,0,,183528,8965
+route_lane,global route repaired,1.010,0,0.050,0,,184546,9169
+route_lane,detailed route extracted,1.025,0,0.050,0,0,184546,9169
+route_lane,sign-off,1.028,0,0.050,,0,184546,9169
+route_top_first,sign-off,-0.228,-1.002,-2.016,,0,,
+route_top,clock tree,0.235,0,0.100,,,,
+route_top,global route repaired,0.339,0,0.101,0,,,
+route_top,detailed route extracted,0.373,0,0.140,0,0,550790,36092
+route_top,sign-off,0.256,0,0.088,,0,550790,36092

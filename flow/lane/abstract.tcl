@@ -20,13 +20,13 @@ foreach line [split [read $source] "\n"] {
 close $source
 close $sink
 
-# Time the lane behind its own clock tree, one corner in this session
-read_db $results/4_clock.odb
+# Time the routed lane on its extracted wires, one corner in this session
+read_db $results/6_final.odb
 read_kit_liberty $corner 0
 read_sdc_strict $view_sdc
 set_kit_wires
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+read_spef $results/trk_lane.spef
 
 write_timing_model -library_name trk_lane_$corner $results/trk_lane_$corner.lib
 puts "timing view: $results/trk_lane_$corner.lib"
