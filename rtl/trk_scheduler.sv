@@ -198,6 +198,16 @@ module trk_scheduler #(
     end
   end
 
+  // Check that no slot start names a track in flight
+  always @(posedge clk) begin
+    if (rst_core_n && start_slot) begin
+      for (int lane = 0; lane < N_LANES; lane++) begin
+        no_double_start: assert (!(slot_busy[lane] && slot_owner[lane] == eval_track))
+          else $error("slot start of track %0d, already in flight on lane %0d", eval_track, lane);
+      end
+    end
+  end
+
   // Hold the late write until the table takes it
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
