@@ -7,7 +7,7 @@ cases through it (area and pin counts against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans, and the hazards of
 the design) and reported only faults they could show. Each row below gives the failing case,
 its severity, the fix as the Elbe-TRK specification now has it, and the test
-or run that covers it. A test marked *planned* does not exist yet.
+or run that covers it.
 
 Testbench runs are named by their plusarg (``+test=basic``, for example).
 A section named in the fix column is one of the Elbe-TRK specification unless
@@ -34,8 +34,9 @@ Architecture review
        register between, the sum register sits next to the lanes, and the
        lane loads its NCO at edge 8 (specification, Burst-start load path).
      - RTL assertion that each commit loads its lane 8 edges later
-       (``trk_predictor``, exists). Slack of the load path at the slow
-       corner after placement (planned).
+       (``trk_predictor``), active in every run, and ``+test=load_bound``.
+       Slow-corner slack of the load path after placement, inside the
+       top's +0.237 ns worst slack at global route (first placement record).
    * - 2
      - Two 256x48 macros give 96 bits a track, but four 32-bit frequencies
        need 128 bits before any time is stored.
@@ -43,9 +44,10 @@ Architecture review
      - The newest point stays in the track-state word. The three older ones
        are stored as 18-bit frequency and 14-bit time offsets from it
        (specification, Track table and ownership).
-     - Model fit against full-precision arithmetic
-       (``model/test_model.py``, planned). ``+test=basic`` with uneven burst
-       spacing and a saturated offset (planned).
+     - Model fit against full-precision arithmetic, saturated offsets
+       included (``model/test_model.py``). ``+test=basic`` with uneven burst
+       spacing. A saturated offset needs more than 1.68 s between bursts,
+       which no bench run reaches, so only the model covers it.
    * - 3
      - A write ends on an SCLK edge and ``spi_cs_n`` may rise 20 ns later,
        while the core needs up to 22.6 ns (30 ns with a late synchronizer)
@@ -56,7 +58,7 @@ Architecture review
        frame register, its toggle and the MISO register are reset by the
        chip reset alone (specification, Clocks and resets).
      - ``+test=reset_spi``, with ``spi_cs_n`` rising at the earliest allowed
-       time after every frame, over all core clock phases (planned).
+       time after every frame, over all core clock phases.
    * - 4
      - The tester leaves ``spi_cs_n`` high in shift mode, which held the SPI
        registers in reset while they were clocked. Their chain segment
@@ -65,7 +67,7 @@ Architecture review
      - ``scan_mode`` holds every reset inactive, the SPI reset included
        (specification, Clocks and resets).
      - Scan shift simulation through every chain with ``spi_cs_n`` high
-       (planned, not built in this pass).
+       and the sample clock stopped (``make scan-flush``).
    * - 5
      - The platform maps inferred clock gates to sg13g2_lgcp_1, which has no
        test enable. In shift, a register behind such a gate is clocked only
@@ -86,7 +88,7 @@ Architecture review
        valid bits and the FLL's per-lane state, and blocks slot starts while
        it is set (specification, Clocks and resets).
      - ``+test=reset_sample``, with the reset in mid-burst and in each cycle
-       of a load, then a burst in the first cycle after it (planned).
+       of a load, then a burst in the first cycle after it.
    * - 7
      - After reset the SRAMs hold random data, and the first table scan
        committed random tracks. A track in flight still read as due until
@@ -96,8 +98,9 @@ Architecture review
      - A 256-bit track-valid vector in flip-flops decides which tracks are
        scanned, and each due track is matched against the lane owners
        (specification, Track table and ownership).
-     - Four-state simulation after reset (planned). ``+test=contention``,
-       with a track due again while in flight and all lanes busy (planned).
+     - Four-state simulation after reset (``make xcheck``).
+       ``+test=contention`` and ``+test=in_flight``, with a track due again
+       while in flight and all lanes busy.
    * - 8
      - One LSB of the 32-bit frequency word is 0.0186 Hz. A rate added to
        it steps by 1.49 MHz/s against at most 390 Hz/s in a low orbit. Every
@@ -106,7 +109,7 @@ Architecture review
      - The frequency carries 28 fraction bits below the NCO word, which
        gives 0.0056 Hz/s a rate step (specification, Number formats).
      - Model, and ``+test=basic`` with a 390 Hz/s ramp checked against the
-       model's frequency at burst end (planned).
+       model's frequency at burst end.
    * - 9
      - Outside a 150 um centre strip the lanes and SRAMs block every
        vertical layer. Its Metal2 and Metal4 gave 624 tracks for about 520
@@ -116,7 +119,8 @@ Architecture review
        (916 tracks), and the predictor and arbitration move into the SRAM
        channels (Elbe-TRK floorplan, Centre strip).
      - Global-route congestion map of the first top placement, with its run
-       record (planned).
+       record (doc/img/elbe_trk_congestion.png, first placement record). No
+       edge is over its full capacity.
    * - 10
      - The 96-sample delay line is 1,152 scan flip-flops (73,000 um2), and a
        lane comes to about 124,000 um2, 19% over a 540 x 370 um lane at
@@ -126,7 +130,7 @@ Architecture review
        first synthesis, and the column widens for five lanes (Elbe-TRK
        floorplan, Lane outline).
      - Area table of the first synthesis and the lane's placed utilization
-       (planned).
+       (67.1%, first placement record).
    * - 11
      - With five lanes and one chain for each lane, lane 4 was on no chain.
        A chain with two lanes misses the 10% balance unless the top has 2.3
@@ -151,13 +155,16 @@ Architecture review
      - minor
      - The scheduler's ``clk_en`` alone drives the gate (specification, Test
        and clock gating).
-     - Back-to-back bursts on one lane in ``+test=workload`` (planned).
+     - Back-to-back bursts on one lane in ``+test=workload`` and
+       ``+test=load_bound``.
    * - 14
      - The kit has SRAM Liberty at 1.32 V and -55 C, none at -40 C.
      - minor
      - The -55 C view serves at the fast corner, and SRAM hold figures say
        that they rest on it.
-     - Run record of the first fast-corner timing (planned, not run yet).
+     - The lane's whole sign-off, with hold at the fast corner (lane
+       routing record). The top's SRAM hold at the fast corner is not
+       timed yet.
    * - 15
      - The pad-row length was stated without its basis.
      - minor
@@ -189,17 +196,20 @@ track commands and the number formats.
        one interval, at each visit until it is due again (specification,
        Scheduler).
      - ``+test=contention`` and ``+test=reset_sample``, each with the track
-       running again at its next interval (planned).
+       running again at its next interval.
    * - 2
      - A scan read taken just before a write-back saw the old next time and
        a free lane, and started the same burst a second time.
      - serious
      - The in-flight check is made when the read starts and again when
        the data is evaluated (specification, Scheduler).
-     - RTL assertion that no commit names a track in flight, active in all runs
-       (planned). The window is one scan position in 256, which a short
-       random run rarely hits, so ``+test=contention`` also times a burst
-       end to the scan's read of the same track (planned).
+     - RTL assertion that no slot start names a track in flight
+       (``trk_scheduler``), active in every run and seen to fire with the
+       in-flight checks removed. The window is one scan position in 256,
+       which a short random run rarely hits. ``+test=in_flight`` holds a
+       track in flight with lanes free, but no run times a burst end to the
+       scan's read of the same track, so that window rests on the
+       assertion and the unit simulation of the scheduler.
    * - 3
      - A reassigned track kept the points count and history of its former
        use, and its first rate fits mixed in points that were not its own.
@@ -207,7 +217,7 @@ track commands and the number formats.
      - A host state write forces ``points`` to 0, and the host's rate is kept
        until the track has two new measured points (Elbe-TRK
        interface, Registers).
-     - ``+test=reassign`` and the model test (planned).
+     - ``+test=reassign`` and the model test.
    * - 4
      - The write-back of a burst still in flight overwrote the state that the
        host had just written for a reassigned track.
@@ -216,7 +226,7 @@ track commands and the number formats.
        ``TRACK_STAT`` shows whether the track is in flight, and a state write
        to a track in flight is refused with ``IRQ_STATUS[4]`` (Elbe-TRK
        interface, Registers).
-     - ``+test=reassign`` (planned).
+     - ``+test=reassign``.
    * - 5
      - One stored rate was applied both to elapsed time in 133 MHz core
        cycles and to 80 MHz samples in the NCO, so predictions were wrong by
@@ -224,4 +234,4 @@ track commands and the number formats.
      - serious
      - Every time in the track table counts samples, the unit the NCO steps
        on (specification, Number formats).
-     - Model test of the rate LSB and ``+test=basic`` (planned).
+     - Model test of the rate LSB and ``+test=basic``.

@@ -36,6 +36,13 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
+# The kit's pad cells and bond pads, whose abstracts a routed layout needs
+[[macro]]
+name = "sg13g2_io"
+
+[[macro]]
+name = "bondpad_70x70"
+
 [[macro]]
 name = "trk_lane"
 lef = "build/pd/trk_lane/trk_lane.lef"

@@ -176,6 +176,10 @@ module elbe_trk_tb;
   // Hold clk low while clk_hold is set.
   bit clk_hold    = 1'b0;
   bit clk_stopped = 1'b0;
+  int clk_cycles  = 0;
+
+  always @(posedge clk)
+    clk_cycles++;
 
   task automatic run_core_clock();
     forever begin
@@ -1648,8 +1652,64 @@ module elbe_trk_tb;
   // Sample-path reset
   task automatic run_reset_sample();
     start_chip();
+    reset_sample_stalled_clock();
     reset_sample_mid_burst();
     reset_sample_sweep();
+  endtask
+
+  // Release the sample path while samp_clk is stopped. The broadcast time then
+  // reads 0 until the first sample arrives, and a burst that starts at sample
+  // 65536 is loaded against it. The burst must still wait for its own sample.
+  task automatic reset_sample_stalled_clock();
+    track_state_t state;
+    record_t      record;
+    bit [31:0]    value;
+    bit           pps_seen;
+    bit [15:0]    pps_count;
+    bit [31:0]    pps_time;
+    int           track;
+    int           missed;
+
+    say("reset_sample: release with samp_clk stopped, burst start at sample 65536");
+    pick_dc_level();
+    stream_kind = STREAM_DC;
+    set_config(64, 0, 0, 0, random_sync_word(), rand_range(0, 3000), rand32() & 32'hFFFF_FF1F);
+    track = rand_range(0, 255);
+    read_pps(pps_seen, pps_count, pps_time);
+
+    // Stop the samples, then reset the sample path
+    wait_sample(65536 - 900);
+    samp_hold = 1'b1;
+    wait (samp_stopped);
+    reg_write(ADDR_CTRL, 32'h1);
+    reg_read(ADDR_TIME, value);
+    if (int'(value) < 65536 - LEAD || int'(value) > 65536 - 200)
+      fail($sformatf("reset_sample: TIME %0d with samp_clk stopped, expected about %0d", value, 65536 - 900));
+
+    // Load the burst while no sample arrives
+    state = quiet_state(32'd65536, 24'hFF_FFFF);
+    write_track(track, state, 1'b1);
+    reg_write(ADDR_CTRL, 32'h2);
+    #2000.0;
+    expect_reg(ADDR_STATUS, 32'h0000_0001, 32'h01FF_011F, "STATUS with the burst loaded and samp_clk stopped");
+    spi_frame(1'b1, ADDR_ID, '0);
+
+    // Nothing may finish before sample 65536
+    samp_hold = 1'b0;
+    wait_samples(300);
+    expect_reg(ADDR_STATUS, 32'h0000_0001, 32'h01FF_011F, "STATUS 600 samples before the burst start");
+    spi_frame(1'b1, ADDR_ID, '0);
+
+    expected = {};
+    record = predict_burst(track, 32'd65536, state, pps_seen, pps_count, pps_time);
+    queue_expected(record, 0);
+    wait_sample(65536 + 64 + 400);
+    drain_and_check("reset_sample after a release with samp_clk stopped");
+    read_missed(missed);
+    if (missed != 0)
+      note_error($sformatf("reset_sample: MISSED %0d after a burst loaded with samp_clk stopped", missed));
+    track_command(track, CMD_CLEAR);
+    expect_idle_lanes("reset_sample after a release with samp_clk stopped");
   endtask
 
   task automatic reset_sample_mid_burst();
@@ -2062,6 +2122,52 @@ module elbe_trk_tb;
   endtask
 
   // Tracks in flight: no second start, a refused write, a cancelled write-back, a waiting and a late track
+  // State writes to a late track at every cycle of its scan visit. Each write
+  // lands one cycle earlier against the scan than the one before, and reads the
+  // state back into the staging registers. A late write taken from a read
+  // older than the state write would show there and be written back by the
+  // next command.
+  task automatic command_meets_scan();
+    track_state_t state;
+    bit [6:0]     staging[$];
+    bit [31:0]    words[$];
+    int           track;
+    int           missed;
+    int           target;
+
+    say("in_flight: state writes to a late track at every phase of the scan");
+    track = rand_range(0, 255);
+    state.freq = '0;
+    state.rate = '0;
+    state.interval = 24'd2048;
+    state.phase = '0;
+    state.next = 32'(stream_time()) - 32'h4000_0000;
+    state.last = state.next - 32'd4096;
+    write_track(track, state, 1'b1);
+
+    // Frames 511 cycles apart step back one cycle against the 256-cycle scan
+    target = clk_cycles;
+    for (int trial = 0; trial < 260; trial++) begin
+      target += 511;
+      wait (clk_cycles >= target);
+      #(0.3 * clk_period);
+      reg_write(ADDR_TRACK_CMD, CMD_WRITE | CMD_SET | CMD_READ);
+    end
+
+    staging = {7'h1E, 7'h1F};
+    read_list(staging, words);
+    if (words[0] != state.last || words[1] != state.next)
+      note_error($sformatf("in_flight: staging holds last/next %08h/%08h after the writes, expected %08h/%08h",
+                           words[0], words[1], state.last, state.next));
+    track_command(track, CMD_CLEAR);
+    read_missed(missed);
+    say($sformatf("in_flight: %0d late visits during the writes", missed));
+    if (missed < 256)
+      note_error($sformatf("in_flight: MISSED %0d, the late track was not visited on most scans", missed));
+    reg_write(ADDR_MISSED, 32'd0);
+    reg_write(ADDR_IRQ_STATUS, 32'h1F);
+  endtask
+
   task automatic run_in_flight();
     track_state_t state;
     track_state_t cancelled_state;
@@ -2077,6 +2183,7 @@ module elbe_trk_tb;
     int           waiting_track;
     int           burst;
     start_chip();
+    command_meets_scan();
     pattern_seed = rand32();
     stream_kind = STREAM_PATTERN;
     burst = 1536;
