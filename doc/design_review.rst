@@ -209,7 +209,7 @@ track commands and the number formats.
        which a short random run rarely hits. ``+test=in_flight`` holds a
        track in flight with lanes free, but no run times a burst end to the
        scan's read of the same track, so that window rests on the
-       assertion and the unit simulation of the scheduler.
+       assertion alone.
    * - 3
      - A reassigned track kept the points count and history of its former
        use, and its first rate fits mixed in points that were not its own.
