@@ -57,6 +57,19 @@ lie at the east pin field of the middle lane and at the corners of the SRAM
 pin rows (doc/img/elbe_trk_congestion.png). The centre strip itself is not
 congested.
 
+Checks of the flow
+------------------
+
+``make check-floorplan`` passed on both placed levels: utilization, pin
+sides, macro orientation, keep-outs, the four chains within 10% of their
+mean (459 flops in each lane segment, 2,395 or 2,396 in each chain), and the
+test enable of both lane clock gates on ``scan_en``. It was seen to fail on
+a copy of the lane DEF with ``sample_i[0]`` moved to the east edge
+("sample_i[0] on ['east'], wanted west", exit 1). The placement stage was
+seen to stop on a port name that matches nothing in the SDC, on 105
+unconstrained endpoints with the result output delays removed, on an SRAM
+moved onto another and on an SRAM supply pin left open.
+
 What was not run
 ----------------
 

@@ -1563,6 +1563,26 @@ module elbe_trk_tb;
     expect_idle_lanes("reset_chip, old tracks");
     quiet = 1'b0;
 
+    // A 1PPS level that is already high when the reset ends is not an edge
+    say("reset_chip: pps held high through a chip reset");
+    if ($realtime < spi_ready_at)
+      #(spi_ready_at - $realtime);
+    rst_n = 1'b0;
+    reset_bookkeeping();
+    pps = 1'b1;
+    #(RESET_MIN);
+    rst_n = 1'b1;
+    wait_samples(200);
+    expect_reg(ADDR_PPS_COUNT, 32'd0, '1, "PPS_COUNT with pps high through the reset");
+    pps = 1'b0;
+    wait_samples(100);
+    #2.3;
+    pps = 1'b1;
+    wait_samples(20);
+    expect_reg(ADDR_PPS_COUNT, 32'h0001_0001, '1, "PPS_COUNT after the first edge past the reset");
+    spi_frame(1'b1, ADDR_ID, '0);
+    pps = 1'b0;
+
     // Reset between frames, with the next frame starting as rst_n rises
     say("reset_chip: noise bursts again, reset between frames");
     tracks = {};
