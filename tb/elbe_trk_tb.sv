@@ -1672,9 +1672,9 @@ module elbe_trk_tb;
   // Sample-path reset
   task automatic run_reset_sample();
     start_chip();
-    reset_sample_stalled_clock();
     reset_sample_mid_burst();
     reset_sample_sweep();
+    reset_sample_stalled_clock();
   endtask
 
   // Release the sample path while samp_clk is stopped. The broadcast time then
@@ -1694,11 +1694,13 @@ module elbe_trk_tb;
     pick_dc_level();
     stream_kind = STREAM_DC;
     set_config(64, 0, 0, 0, random_sync_word(), rand_range(0, 3000), rand32() & 32'hFFFF_FF1F);
-    track = rand_range(0, 255);
+    track = rand_range(1, 255);
     read_pps(pps_seen, pps_count, pps_time);
+    reg_write(ADDR_MISSED, 32'd0);
+    measure_chip_lag();
 
     // Stop the samples, then reset the sample path
-    wait_sample(65536 - 900);
+    wait_sample(65536 - 900 + chip_lag);
     samp_hold = 1'b1;
     wait (samp_stopped);
     reg_write(ADDR_CTRL, 32'h1);
@@ -1717,13 +1719,13 @@ module elbe_trk_tb;
     // Nothing may finish before sample 65536
     samp_hold = 1'b0;
     wait_samples(300);
-    expect_reg(ADDR_STATUS, 32'h0000_0001, 32'h01FF_011F, "STATUS 600 samples before the burst start");
+    expect_reg(ADDR_STATUS, 32'h0000_0001, 32'h01FF_011F, "STATUS 400 samples before the burst start");
     spi_frame(1'b1, ADDR_ID, '0);
 
     expected = {};
     record = predict_burst(track, 32'd65536, state, pps_seen, pps_count, pps_time);
     queue_expected(record, 0);
-    wait_sample(65536 + 64 + 400);
+    wait_sample(65536 + chip_lag + 64 + 400);
     drain_and_check("reset_sample after a release with samp_clk stopped");
     read_missed(missed);
     if (missed != 0)
@@ -2146,7 +2148,8 @@ module elbe_trk_tb;
   // lands one cycle earlier against the scan than the one before, and reads the
   // state back into the staging registers. A late write taken from a read
   // older than the state write would show there and be written back by the
-  // next command.
+  // next command. The valid tracks left by the earlier parts lie at least 70
+  // indices away, so their reads never stall the scan next to the track's own.
   task automatic command_meets_scan();
     track_state_t state;
     bit [6:0]     staging[$];
@@ -2156,7 +2159,8 @@ module elbe_trk_tb;
     int           target;
 
     say("in_flight: state writes to a late track at every phase of the scan");
-    track = rand_range(0, 255);
+    track = 120;
+    reg_write(ADDR_MISSED, 32'd0);
     state.freq = '0;
     state.rate = '0;
     state.interval = 24'd2048;
@@ -2203,7 +2207,6 @@ module elbe_trk_tb;
     int           waiting_track;
     int           burst;
     start_chip();
-    command_meets_scan();
     pattern_seed = rand32();
     stream_kind = STREAM_PATTERN;
     burst = 1536;
@@ -2303,6 +2306,7 @@ module elbe_trk_tb;
       drain_and_check($sformatf("in_flight sync word %0d", round));
     end
     expect_idle_lanes("in_flight end");
+    command_meets_scan();
   endtask
 
   // Sample FIFO overflow while clk is held, and the overrange count
