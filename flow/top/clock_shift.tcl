@@ -1,0 +1,55 @@
+# Chip hold repair in scan shift
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common/kit.tcl
+source $flow_dir/common/checks.tcl
+source $flow_dir/common/timing.tcl
+source $flow_dir/top/corners.tcl
+set results $::env(RESULTS)
+set lane_views $::env(LANE_VIEWS)
+
+# Read the chip behind its tree with the shift constraints
+read_db $results/4_1_clock.odb
+read_chip_corners $lane_views
+read_sdc_after_tree $::env(SHIFT_SDC)
+set_kit_wires
+set_kit_dont_use
+set_dont_use {sg13g2_IOPad*}
+
+# Delay the tester's inputs to their first registers. They count from the
+# clock pin, and the registers sit about 2.5 ns down the tree at the slow
+# corner. Their minimum delay is lowered by 0.5 ns in this session alone,
+# because the router's extraction adds the bond pad's 1.6 pF to each input net
+# and so shows these paths later than sign-off does.
+set tester_inputs [delete_from_list [all_inputs] [get_ports {clk samp_clk spi_sclk scan_en scan_mode}]]
+set_input_delay -clock scan_clk -min -0.5 $tester_inputs
+estimate_parasitics -placement
+report_worst_slack -min -digits 3
+set before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before [$inst getName] 1
+}
+repair_timing -hold -hold_margin 0.1
+
+# Keep the new delay cells through the later repairs, which time these ports
+# in functional mode with the same extra load and would take them out again
+set kept 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+puts "shift hold cells kept: $kept"
+detailed_placement
+global_connect
+
+# Report shift hold
+estimate_parasitics -placement
+tee -quiet -file $results/reports/4_clock.hold_shift.rpt {report_checks -path_delay min -group_path_count 20 -digits 3}
+report_worst_slack -min -digits 3
+check_supplies {VDD VSS}
+check_legal
+
+write_db $results/4_clock.odb
+write_def $results/4_clock.def

@@ -1,0 +1,138 @@
+# Chip routing
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common/kit.tcl
+source $flow_dir/common/checks.tcl
+source $flow_dir/common/timing.tcl
+source $flow_dir/top/corners.tcl
+set results $::env(RESULTS)
+set lane_views $::env(LANE_VIEWS)
+set_thread_count $::env(ROUTE_THREADS)
+
+# Read the chip behind its tree
+read_db $results/4_clock.odb
+read_chip_corners $lane_views
+read_sdc_after_tree $::env(SDC)
+set_kit_wires
+set_kit_dont_use
+set_dont_use {sg13g2_IOPad*}
+
+# Move the signal ports from TopMetal2 to Metal5 within their bond pads. The
+# pads carry their pin on every metal, and signal nets end at Metal5.
+set block [ord::get_db_block]
+set metal5 [[[ord::get_db] getTech] findLayer Metal5]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set boxes [lmap box [$bpin getBoxes] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set pin [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      odb::dbBox_create $pin $metal5 {*}$box
+    }
+    $pin setPlacementStatus $status
+    incr moved
+  }
+}
+puts "signal ports moved to Metal5: $moved"
+
+# Route globally. Metal2 and Metal3 keep the larger share for the detailed
+# router, which spends most of its time in the crowded lower layers.
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -congestion_report_file $results/reports/5_1_congestion.rpt
+estimate_parasitics -global_routing
+report_stage_timing $results 5_1_global_route
+report_worst_slack -min -digits 3
+
+# Repair on the global routes and route the changed nets again. The sample
+# bus misses hold at the slow corner here, because its capture registers sit
+# behind the clock mux and a longer tree than the pads give the data.
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.0
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+global_route -end_incremental -congestion_report_file $results/reports/5_1_congestion.rpt
+estimate_parasitics -global_routing
+report_stage_timing $results 5_1_global_route_repaired
+report_worst_slack -min -digits 3
+
+# Repair antennas on the global routes
+repair_antennas sg13g2_antennanp -ratio_margin 10
+check_antennas -report_file $results/reports/5_1_antenna.rpt
+
+# Fill the rows before detailed routing, so that the router works around the
+# fill cells' Metal1. Decap cells are left out because they break rule M1.b.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
+global_connect
+check_legal
+check_supplies {VDD VSS}
+
+write_db $results/5_1_grt.odb
+write_def $results/5_1_grt.def
+write_guides $results/5_1_grt.guide
+
+# Route in detail
+detailed_route -output_drc $results/reports/5_2_route.drc -droute_end_iter 64 -verbose 1
+global_connect
+
+write_db $results/5_2_route.odb
+write_def $results/5_2_route.def
+
+# Time the routed chip from extracted wires
+set rules $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $rules
+write_spef $results/5_2_route.spef
+read_spef $results/5_2_route.spef
+report_stage_timing $results 5_2_route
+report_worst_slack -min -digits 3
+
+# Repair what the extracted wires show and route the changed nets again.
+# The setup margin of 0.25 ns is what sign-off's own extraction took off the
+# worst path of the first routed chip, a divider in the predictor. The
+# asynchronous inputs sit out of this setup repair alone. The extraction here
+# adds the bond pad's 1.6 pF to each input net, which shows their bound of one
+# core cycle missed by 1.6 ns where sign-off finds 1.8 ns to spare, and the
+# repair would stop on them.
+remove_fillers
+global_route -start_incremental
+set asynchronous_inputs [get_ports {rst_n pps scan_in[*]}]
+set_false_path -setup -from $asynchronous_inputs
+repair_timing -setup -setup_margin 0.25
+repair_timing -hold -hold_margin 0.1
+unset_path_exceptions -setup -from $asynchronous_inputs
+detailed_placement
+global_route -end_incremental
+filler_placement $fill_cells
+global_connect
+check_legal
+detailed_route -output_drc $results/reports/6_final.drc -droute_end_iter 64 -verbose 1
+set antenna_faults [check_antennas -report_file $results/reports/6_final.antenna.rpt]
+global_connect
+check_supplies {VDD VSS}
+
+# Stop on router violations or antenna faults left over
+if {[file size $results/reports/6_final.drc] > 0 || $antenna_faults > 0} {
+  fail "routing left violations ($results/reports/6_final.drc) or $antenna_faults antenna faults"
+}
+
+# Write the final views before extraction, which drops the router's patches
+write_db $results/6_final.odb
+write_def $results/6_final.def
+write_verilog $results/6_final.v
+write_sdc $results/6_final.sdc
+
+# Report the final chip from extracted wires
+extract_parasitics -ext_model_file $rules
+write_spef $results/6_final.spef
+read_spef $results/6_final.spef
+report_clock_skew -digits 3
+report_stage_timing $results 6_final
+tee -quiet -file $results/reports/6_final.hold_fast.rpt {report_checks -path_delay min -scenes fast -group_path_count 20 -digits 3}
+report_worst_slack -min -digits 3

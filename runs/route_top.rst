@@ -1,0 +1,169 @@
+Chip clock tree, routing and GDS
+================================
+
+The chip was taken from placement to a routed database and a GDS with
+``make route-top gds-top`` (4 threads, 6 for the detailed router), on the
+netlist of the chip reset change and the routed lane views. Timing was then
+judged with
+``signoff run signoff/elbe_trk.toml --only slack,electrical,clocks``, and
+the layout with ``--only placement,routing,antenna,grid``. From placement to
+the routed database the flow takes under two minutes. The kit's fill takes
+about 20 minutes on one core and 18 GB.
+
+Clock tree
+----------
+
+The core clock tree drives 4,079 sinks through 860 buffers in 13 levels. Its
+leaf clusters hold 7 sinks, so that each SRAM clock pin can be hung on a leaf
+without passing the kit's fanout limit of 8. The SRAM clock pins are taken
+off the clock before the tree is built and are then joined to the leaf that
+clocks most of the registers capturing their read data. The three lanes are
+sinks with the latency of their timing views (1.25 to 1.73 ns at the slow
+corner), so
+the top's registers sit about that much later on the tree than the lane
+clock pins.
+
+=================================  ================================
+figure (sign-off, slow corner)     value
+=================================  ================================
+clock latency                      2.28 ns
+clock skew                         331 ps
+port skew                          106 ps
+clock pin slew (typical)           129 ps, limit 150 ps
+fanout, worst pin                  8, limit 8
+=================================  ================================
+
+``scan_en`` gets its buffer tree in the clock stage, where its case
+analysis is lifted for one repair.
+
+Before and after
+----------------
+
+The first routed chip missed sign-off in two ways. The following table
+compares it with the final one.
+
+=====================================  =================  ==============
+sign-off figure                        first routing      final
+=====================================  =================  ==============
+setup, functional, slow corner         -0.228 ns          +0.256 ns
+hold, shift, slow corner               -2.016 ns          +0.252 ns
+hold, worst of all modes and corners   -2.016 ns          +0.088 ns
+failing endpoints                      9 setup, 12 hold   none
+=====================================  =================  ==============
+
+The hold misses were the tester's inputs in shift mode, which are timed
+from the clock pin while their registers sit 2.5 ns down the tree. The
+functional constraints time these inputs as asynchronous, so no repair had
+seen them. A second session of the clock stage now reads the shift
+constraints and pads these paths (146 delay cells), and keeps those cells
+through the later repairs.
+
+The setup misses came in three rounds. The first was a divider in the
+predictor, where sign-off's extraction took 0.21 ns more than the router's.
+The routed chip is now extracted and repaired with a setup margin of
+0.25 ns, and the changed nets are routed again. The second round was the
+measurement FIFO's read path. The kit's SRAM Liberty gives ``A_DOUT`` a
+load limit of 6.4e-14 pF (64 fF written in farads), so repair kept the
+buffers behind the read pins at the smallest size::
+
+  5.5095    8.0848 ^ u_meas_fifo.u_sram_low.u_macro/A_DOUT[39]
+  0.8584    8.9432 ^ max_cap2662/X (sg13g2_buf_1)
+            -0.1016   slack (VIOLATED)
+
+The 416 buffers behind SRAM read pins are now set to ``sg13g2_buf_4`` and
+kept there. The third round came from the bond pads. The router's
+extraction adds each bond pad's 1.6 pF to its input net, which made the
+one-cycle bound on ``rst_n``, ``pps`` and ``scan_in`` read 1.6 ns short,
+where sign-off finds 1.8 ns to spare. These inputs now sit out of the
+routed setup repair, which otherwise stopped on them.
+
+Stages
+------
+
+Setup slack is at the slow corner and hold slack is the worst of both
+corners. The stages before extraction use wire estimates.
+
+=====================================  ==========  ==========
+stage                                  setup (ns)  hold (ns)
+=====================================  ==========  ==========
+placed and repaired                    +0.426      not timed
+clock tree, functional                 +0.235      +0.100
+clock tree, shift                      not timed   +0.100
+global route, repaired                 +0.339      +0.101
+routed, extracted                      +0.373      +0.088
+routed again after repair              +0.373      +0.140
+sign-off                               +0.256      +0.088
+=====================================  ==========  ==========
+
+The routed setup figures leave out the asynchronous inputs, which the
+router's own report shows at -1.587 ns for the reason above.
+
+Routing
+-------
+
+Global routing keeps 50% of Metal2, 40% of Metal3 and 15% of Metal4 and
+Metal5 back for the detailed router, and ended with no gcell edge over its
+full capacity. 1,357 ``sg13g2_antennanp`` diodes were put beside the lane
+input pins (918) and beside the gates that lane outputs drive (439) before
+global routing, because the lane abstract carries no antenna figures. Fill
+cells without decap go in ahead of detailed routing. The detailed router
+ended with no violation and cured antenna faults on 176 nets with 170
+jumpers and 6 diodes. No net breaks an antenna rule.
+
+The 34 signal ports are moved from TopMetal2 to Metal5 inside their bond
+pads before routing, because sign-off counts port pins against the
+Metal5 limit.
+
+=================================  ==================
+figure (sign-off)                  value
+=================================  ==================
+signal wiring                      3,065,065 um
+vias                               290,126
+router violations, opens, shorts   0
+standard cells at the top          36,092
+their area                         550,790 um2
+utilization, all levels            55.7%
+=================================  ==================
+
+Utilization counts the top's cells, the three lanes' 184,546 um2 each and
+the SRAMs' 607,602 um2 over the core of 3,076,235 um2.
+
+From the sign-off reports::
+
+  figures: period_ns=7.518 setup_slack_ns=0.25554 hold_slack_ns=0.0882
+  routing top_layer pass 0 nets above Metal5
+  clocks slew/func/typ_1p20V_25C pass 128.67 ps (at most 150)
+  electrical fanout/func/slow_1p08V_125C pass 0 pins over; worst _22235_/Y 8 (at most 8)
+
+GDS
+---
+
+``flow/top/stream.py`` merges the routed DEF with the cells, pads, bond
+pads, SRAMs and the routed lane's GDS, and stops on any placed master that
+no GDS filled. The kit's ``sealring.py`` then draws the seal ring in the
+outer 36 um of the die, clear of the bond pads, which start 70 um in. The
+kit's ``filler.py`` adds fill inside it in 24 minutes.
+
+=================  ==============
+fill layer         shapes
+=================  ==============
+Activ              56,382
+GatPoly            56,382
+Metal1             83,290
+Metal2             154,861
+Metal5             96,281
+TopMetal1          14,392
+TopMetal2          13,937
+=================  ==============
+
+Note that 20,025 of the Activ fill shapes lie inside the outline of a
+placed instance, most of them in the pad ring and 917 inside the core.
+Sign-off allows no device layer over a cell, so the fill may have to keep
+out of cell outlines before DRC passes.
+
+What was not run
+----------------
+
+DRC, LVS, density, power, IR drop and the parasitics and corner checks
+were not run on the GDS, so the fill and the merge are unchecked. The stricter antenna deck for nets across the
+lane edge was not run either. The whole sign-off of the top was not run.
