@@ -43,8 +43,8 @@ set_output_delay -clock spi_sclk -max 25.0 [get_ports spi_miso]
 # Interrupt and status are asynchronous levels for the host. Bound each from its core register to the pad at the board limit of 20 ns, clock latency excluded.
 set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk] -to [get_ports {irq status[*]}]
 
-# Nobody reads the scan outputs in functional use. Bound them like the status pins.
-set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk] -to [get_ports {scan_out[*]}]
+# Nobody reads the scan outputs in functional use. Bound them like the status pins, from whichever domain's flop ends the chain.
+set_max_delay 20.0 -ignore_clock_latency -from [get_clocks {clk samp_clk spi_sclk}] -to [get_ports {scan_out[*]}]
 
 # Asynchronous inputs
 set asynchronous_inputs [get_ports {rst_n pps scan_in[*]}]

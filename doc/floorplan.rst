@@ -254,7 +254,11 @@ its ``scan_in[k]`` pins to its ``scan_out[k]``, and chain *k* passes through
 segment *k* of every lane. The lane's flip-flops are split into four bands
 from south to north, and each band is stitched west and back east, which
 brings both ends of a segment to the lane's east edge. The top's flip-flops
-are shared among the four chains by location.
+are shared among the four chains by location. Chain *k* enters the lanes
+first, in the RTL's order, so that each lane keeps the scan input the RTL
+gives it, and then runs through its band of top flip-flops, walked from
+north to south, to the scan output pad. No band ends on the first stage of
+a synchronizer.
 
 ==========================================  =====================  ===========
 item                                        flip-flops             source

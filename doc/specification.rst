@@ -370,7 +370,8 @@ Test and clock gating
 Four scan chains run from ``scan_in[k]`` to ``scan_out[k]``. Each lane holds
 four balanced segments, and chain ``k`` passes through segment ``k`` of every
 lane, so the chains stay balanced for any lane count. The top's own flip-flops
-are shared among the four chains by location. Scan ports are declared in the
+are shared among the four chains by location and follow the lanes on each
+chain. Scan ports are declared in the
 RTL at both levels, with the scan outputs tied low until the chains are
 stitched. Each lane has one ``trk_clock_gate`` at its clock root, with
 ``clk_en`` as its enable and ``scan_en`` as its test enable. A second
