@@ -42,6 +42,8 @@ name = "sg13g2_io"
 
 [[macro]]
 name = "bondpad_70x70"
+lib = { slow = "views/bondpad_70x70.lib", typical = "views/bondpad_70x70.lib", fast = "views/bondpad_70x70.lib" }
+model = ["views/bondpad_70x70.v"]
 
 [[macro]]
 name = "trk_lane"
@@ -97,6 +99,13 @@ reason = "synchronized core reset, which clears the SPI frame register and toggl
 scheme = "synchroniser"
 from = ["pps"]
 reason = "1PPS pin into a two-flop synchronizer"
+
+# Scan inputs in functional use
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["gen_lane[*].u_lane.scan_in"]
+reason = "the tester holds the scan inputs still in functional use, and inside the lane they reach only the scan multiplexer of its first flip-flop, which scan_en = 0 deselects"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,0 +1,7 @@
+// Bond pad model
+
+module bondpad_70x70 (
+  input wire pad
+);
+
+endmodule
