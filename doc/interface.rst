@@ -209,7 +209,8 @@ come from core registers.
 ---------------
 
 ``pps`` passes a two-flop synchronizer into the core. At each rising edge the
-1PPS count increments and PPS_TIME takes the sample time. The edge is seen 2
+1PPS count increments and PPS_TIME takes the sample time. A level that is
+already high when the chip reset ends is not an edge. The edge is seen 2
 to 3 core cycles after it arrives, so a timestamp is exact to about two
 samples.
 
@@ -252,4 +253,6 @@ Each minimum covers two edges of every clock that the reset must clear, with
 margin. No port takes a transfer while the logic behind it is in reset:
 samples arriving during the chip or sample-path reset are not captured, and an
 SPI frame during the chip reset is not taken. Registers in the core can be
-written during a sample-path reset.
+written during a sample-path reset. ``samp_clk`` may stop and start again at
+any time: the chip counts only the samples it takes, and a loaded burst waits
+for its own start sample.

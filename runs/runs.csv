@@ -14,3 +14,4 @@ route_top,clock tree,0.235,0,0.100,,,,
 route_top,global route repaired,0.339,0,0.101,0,,,
 route_top,detailed route extracted,0.373,0,0.140,0,0,550790,36092
 route_top,sign-off,0.256,0,0.088,,0,550790,36092
+signoff_top,sign-off,0.105,0,0.088,,25,553560,
