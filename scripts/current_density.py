@@ -107,6 +107,23 @@ class Grid:
                 return index
         return None
 
+    def via_between(self, layer, x0, y0, x1, y1):
+        """The via that the piece's span meets, where it has one end on neither.
+
+        The solver may put the nodes of a via between two wide stripes at
+        points of each stripe beside the via array; the via that joins them
+        then lies in the box spanned by the two nodes.
+        """
+        span = (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
+        met = set()
+        for key in bins(*span):
+            for index in self.vias[layer].get(key, []):
+                box = self.via_list[index][1]
+                if (box[0] - TOLERANCE <= span[2] and span[0] <= box[2] + TOLERANCE
+                        and box[1] - TOLERANCE <= span[3] and span[1] <= box[3] + TOLERANCE):
+                    met.add(index)
+        return met.pop() if len(met) == 1 else None
+
 
 def check_level(level, current_dir, shapes, nets, order, kinds, limits, pad_rating_ma):
     for net in nets:
@@ -158,7 +175,15 @@ def check_level(level, current_dir, shapes, nets, order, kinds, limits, pad_rati
                 # Via pieces, summed over each via and then taken per cut
                 low, high = sorted((order.index(layer0), order.index(layer1)))
                 cut = next((order[i] for i in range(low + 1, high) if kinds[order[i]] == "CUT"), None)
-                index = grid.via(cut, x0, y0) if cut else None
+                # A piece may start off the via, on a cell's supply pin, and
+                # end on the via's other metal: look the via up at both ends
+                index = None
+                if cut:
+                    index = grid.via(cut, x0, y0)
+                    if index is None:
+                        index = grid.via(cut, x1, y1)
+                    if index is None:
+                        index = grid.via_between(cut, x0, y0, x1, y1)
                 if index is None:
                     unmatched += 1
                     continue

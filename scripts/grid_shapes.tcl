@@ -57,13 +57,11 @@ foreach net [$block getNets] {
   }
 }
 
-# Write the supply pin shapes of macros, pads and pad ring cells, on which
-# the grid's own pieces end
+# Write the supply pin shapes of standard cells, macros, pads and pad ring
+# cells, on which the grid's own pieces end: the power solver also runs
+# current through each cell's supply pin from the rail to the pin's nodes
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isCore]} {
-    continue
-  }
   set transform [$inst getTransform]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
