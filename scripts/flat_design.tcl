@@ -28,14 +28,49 @@ foreach lane $lanes {
 }
 puts "flat chip: [llength [get_cells -hierarchical *]] instances, [llength $lanes] lanes, $::env(PARASITICS) parasitics, corner $corner"
 
-# Stop on nets that extraction missed. The placement estimate leaves some
-# repair buffers' nets out, so there they are only counted.
-tee -variable annotation {report_parasitic_annotation}
-regexp {Found (\d+) unannotated drivers} $annotation - unannotated
+# Stop on nets that extraction missed. The nets between the chip's ports and
+# the pad cells' pad pins are the bond pads' own metal, which no extraction
+# of the core holds: those are listed and counted apart. The placement
+# estimate leaves some repair buffers' nets out, so there they are only counted.
+tee -variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $annotation - unannotated]} {
+  puts "FAIL: no count of unannotated drivers in the annotation report"
+  exit 1
+}
+set pad_side {}
+set missed {}
+set listing 0
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found \d+ unannotated drivers} $line]} {
+    set listing 1
+    continue
+  }
+  if {[regexp {^Found} $line]} {
+    set listing 0
+    continue
+  }
+  set driver [string trim $line]
+  if {!$listing || $driver eq ""} {
+    continue
+  }
+  if {[llength [get_ports -quiet $driver]] == 1} {
+    lappend pad_side $driver
+  } elseif {[regexp {^(.*)/pad$} $driver - cell]
+            && [string match "sg13g2_IOPad*" [get_property [get_cells $cell] ref_name]]} {
+    lappend pad_side $driver
+  } else {
+    lappend missed $driver
+  }
+}
+if {[llength $pad_side] + [llength $missed] != $unannotated} {
+  puts "FAIL: $unannotated unannotated drivers counted, [expr {[llength $pad_side] + [llength $missed]}] listed"
+  exit 1
+}
+puts "pad-side nets without parasitics (bond pad metal): [llength $pad_side]"
 if {$::env(PARASITICS) eq "estimated"} {
   puts "note: wires are estimated from the placement, so these are not sign-off figures"
-} elseif {$unannotated > 0} {
-  puts "FAIL: $unannotated drivers have no parasitics"
+} elseif {[llength $missed] > 0} {
+  puts "FAIL: [llength $missed] drivers inside the core have no parasitics, first [lindex $missed 0]"
   exit 1
 }
 
