@@ -18,8 +18,12 @@ $(PD_TOP)/4_clock.odb: $(PD_TOP)/3_place.odb flow/top/clock.tcl flow/top/clock_s
 clock-top: $(PD_TOP)/4_clock.odb
 
 # Global route, antenna repair, fill cells, detailed route and repair from extracted wires
-$(PD_TOP)/6_final.odb: $(PD_TOP)/4_clock.odb flow/top/route.tcl flow/top/corners.tcl $(FLOW_COMMON)
+$(PD_TOP)/6_route.odb: $(PD_TOP)/4_clock.odb flow/top/route.tcl flow/top/corners.tcl $(FLOW_COMMON)
 	$(TOP_ENV) ROUTE_THREADS=$(ROUTE_THREADS) $(PNR_RUN) flow/top/route.tcl 2>&1 | tee $(PD_TOP)/5_route.log
+
+# ECO on the routed chip: hold delay behind the scan enable pad
+$(PD_TOP)/6_final.odb: $(PD_TOP)/6_route.odb flow/top/eco.tcl flow/top/corners.tcl $(FLOW_COMMON)
+	$(TOP_ENV) ROUTE_THREADS=$(ROUTE_THREADS) $(PNR_RUN) flow/top/eco.tcl 2>&1 | tee $(PD_TOP)/6_eco.log
 
 $(PD_TOP)/6_final.def: $(PD_TOP)/6_final.odb
 
@@ -32,11 +36,30 @@ $(PD_TOP)/6_merged.gds: $(PD_TOP)/6_final.def flow/top/stream.py $(wildcard $(LA
 
 # Seal ring around the whole die, then the kit's active, metal and top metal
 # fill inside it (about 20 minutes on one core)
-$(PD_TOP)/6_final.gds: $(PD_TOP)/6_merged.gds
+$(PD_TOP)/6_kitfill.gds: $(PD_TOP)/6_merged.gds
 	die=$$(awk '/^DIEAREA/ {print $$7 / 1000}' $(PD_TOP)/6_final.def); \
 	$(KIT_LAYOUT_ENV) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
 	  -rd width=$$die -rd height=$$die -rd input=$< -rd output=$(PD_TOP)/6_sealed.gds 2>&1 | tee $(PD_TOP)/6_sealed.log
 	$(KIT_LAYOUT_ENV) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/filler.py \
 	  -rd output_file=$@ $(PD_TOP)/6_sealed.gds 2>&1 | tee $(PD_TOP)/6_fill.log
 
+# A second metal fill in the gaps that the kit's fill leaves, one layer a
+# job (a few minutes each), each layer at its own pitch
+TOPUP_PITCH_1 ?= 1.42
+TOPUP_PITCH_2 ?= 1.42
+TOPUP_PITCH_3 ?= 1.42
+TOPUP_PITCH_4 ?= 1.42
+TOPUP_PITCH_5 ?= 1.42
+TOPUP_FILLS := $(foreach level,1 2 3 4 5,$(PD_TOP)/topup/metal$(level).gds)
+
+$(PD_TOP)/topup/metal%.gds: $(PD_TOP)/6_kitfill.gds flow/top/fill_topup.py
+	mkdir -p $(dir $@)
+	$(LAYOUT_PYTHON) flow/top/fill_topup.py fill $< elbe_trk $* $(TOPUP_PITCH_$*) $@ 2>&1 | tee $(PD_TOP)/topup/metal$*.log
+
+$(PD_TOP)/6_final.gds: $(PD_TOP)/6_kitfill.gds $(TOPUP_FILLS) flow/top/fill_topup.py
+	$(LAYOUT_PYTHON) flow/top/fill_topup.py merge $< $@ $(TOPUP_FILLS) 2>&1 | tee $(PD_TOP)/6_topup.log
+
 gds-top: $(PD_TOP)/6_final.gds
+
+# Sign-off of the chip needs its routed DEF and its GDS
+signoff-top: $(TOP_NETLIST) $(PD_TOP)/6_final.def $(PD_TOP)/6_final.gds

@@ -112,27 +112,28 @@ global_route -end_incremental
 filler_placement $fill_cells
 global_connect
 check_legal
-detailed_route -output_drc $results/reports/6_final.drc -droute_end_iter 64 -verbose 1
-set antenna_faults [check_antennas -report_file $results/reports/6_final.antenna.rpt]
+detailed_route -output_drc $results/reports/6_route.drc -droute_end_iter 64 -verbose 1
+set antenna_faults [check_antennas -report_file $results/reports/6_route.antenna.rpt]
 global_connect
 check_supplies {VDD VSS}
 
 # Stop on router violations or antenna faults left over
-if {[file size $results/reports/6_final.drc] > 0 || $antenna_faults > 0} {
-  fail "routing left violations ($results/reports/6_final.drc) or $antenna_faults antenna faults"
+if {[file size $results/reports/6_route.drc] > 0 || $antenna_faults > 0} {
+  fail "routing left violations ($results/reports/6_route.drc) or $antenna_faults antenna faults"
 }
 
-# Write the final views before extraction, which drops the router's patches
-write_db $results/6_final.odb
-write_def $results/6_final.def
-write_verilog $results/6_final.v
-write_sdc $results/6_final.sdc
+# Write the routed views before extraction, which drops the router's patches.
+# The ECO stage (eco.tcl) makes the final views from these.
+write_db $results/6_route.odb
+write_def $results/6_route.def
+write_verilog $results/6_route.v
+write_sdc $results/6_route.sdc
 
 # Report the final chip from extracted wires
 extract_parasitics -ext_model_file $rules
-write_spef $results/6_final.spef
-read_spef $results/6_final.spef
+write_spef $results/6_route.spef
+read_spef $results/6_route.spef
 report_clock_skew -digits 3
-report_stage_timing $results 6_final
-tee -quiet -file $results/reports/6_final.hold_fast.rpt {report_checks -path_delay min -scenes fast -group_path_count 20 -digits 3}
+report_stage_timing $results 6_route
+tee -quiet -file $results/reports/6_route.hold_fast.rpt {report_checks -path_delay min -scenes fast -group_path_count 20 -digits 3}
 report_worst_slack -min -digits 3
