@@ -185,7 +185,11 @@ signoff-lane:
 signoff-top: signoff-lane
 	signoff run signoff/elbe_trk.toml -j $(THREADS) --out $(SIGNOFF_DIR)/elbe_trk
 
+# Every level from its RTL to GDS, the command on each, then the project's
+# own checks and the stricter antenna deck on the chip's GDS
 signoff: signoff-top
+	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory antenna-strict
 
 # Continuous integration, every step counted
 CI_STEPS := signoff-design-lane signoff-design-top place-lane-full equiv-lane-placed \

@@ -1,7 +1,7 @@
 # Project checks beyond sign-off
 
-.PHONY: check-views scan-flush-lane scan-flush-top scan-flush flat-timing clock-report utilization \
-        current-density ir-drop checks
+.PHONY: check-views scan-flush-lane scan-flush-top scan-flush flat-timing interface-table clock-report utilization \
+        current-density ir-drop antenna-strict checks
 
 CHECKS ?= build/checks
 CHECK_VIEWS := $(CHECKS)/views
@@ -78,13 +78,19 @@ flat-timing: check-views
 	    echo "flat timing: mode $$mode, corner $$corner"; \
 	    $(call flat_views,$$corner); \
 	    $(CHECK_ENV) CORNER=$$corner MODE=$$mode SDC=$${mode_sdc#*:} CLOCKS=$(CHECK_CLOCKS) \
-	      REPORT=$(CHECKS)/timing/$$mode.$$corner.rpt \
+	      REPORT=$(CHECKS)/timing/$$mode.$$corner.rpt INTERFACES=$(CHECKS)/timing/$$mode.$$corner.interfaces.csv \
 	      $(PNR_RUN) scripts/flat_timing.tcl 2>&1 | tee $(CHECKS)/timing/$$mode.$$corner.log || failed=$$((failed + 1)); \
 	  done; \
 	done; \
 	grep -h "^flat timing .*: setup" $(CHECKS)/timing/*.log; \
 	echo "flat timing: $$failed of 4 runs failed"; \
 	test $$failed -eq 0
+
+# The pad ring's budget table from the flat timing above. FLAT_RUN names the
+# run in the table's heading.
+FLAT_RUN ?= make flat-timing
+interface-table:
+	python3 scripts/interface_table.py $(CHECKS)/timing --out doc/interface_timing.rst --run "$(FLAT_RUN)"
 
 # Clock insertion delay and skew over the registers of every level
 clock-report: check-views
@@ -128,8 +134,28 @@ ir-drop:
 	python3 scripts/ir_drop.py --supply $(IR_SUPPLY_V) --limit-pct 3.0 --power VDD --ground VSS \
 	  --level elbe_trk $(SIGNOFF_DIR)/elbe_trk/ir 2.0 --level trk_lane $(SIGNOFF_DIR)/trk_lane/ir 1.0
 
+# The kit's antenna deck counts a gate as protected by any driver that a
+# higher metal joins, which passes most nets that cross a lane's edge. This
+# stricter copy, made at build time, counts only a diode, and is run on the
+# chip's GDS (about 20 minutes). Its markers carry no ratio, so every marker
+# fails.
+KIT_DRC_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_GDS ?= $(PD_TOP)/6_final.gds
+
+antenna-strict:
+	@test -f $(ANTENNA_GDS) || { echo "FAIL: missing $(ANTENNA_GDS)"; exit 1; }
+	mkdir -p $(CHECKS)/antenna
+	rm -f $(CHECKS)/antenna/strict.lyrdb
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC_DECKS)'|" $(KIT_DRC_DECKS)/antenna.drc > $(CHECKS)/antenna/strict.drc
+	@grep -q '"d" => diode' $(CHECKS)/antenna/strict.drc && grep -q "put('has_diode', 0)" $(CHECKS)/antenna/strict.drc \
+	  || { echo "FAIL: the deck was not made stricter"; exit 1; }
+	$(KLAYOUT) -b -r $(CHECKS)/antenna/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=elbe_trk \
+	  -rd report=$(abspath $(CHECKS)/antenna/strict.lyrdb) 2>&1 | tee $(CHECKS)/antenna/strict.log
+	python3 scripts/antenna_markers.py $(CHECKS)/antenna/strict.lyrdb
+
 # Every check above, each counted
-CHECK_STEPS := scan-flush-lane scan-flush-top flat-timing clock-report utilization current-density ir-drop
+CHECK_STEPS := scan-flush-lane scan-flush-top flat-timing interface-table clock-report utilization current-density ir-drop
 
 checks:
 	@passed=0; failed=0; \
