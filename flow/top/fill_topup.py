@@ -36,11 +36,14 @@ SQUARE = 1.0         # MFil.a1: smallest filler width
 SPACING = 0.42       # MFil.b and MFil.c
 TRANS_SPACING = 1.0  # MFil.d
 ROUNDS = 3
+DRAWING_GRID = 0.005  # every feature on the 5 nm grid
 
 
 def fill(source, top_name, level, pitch, output):
     if pitch < SQUARE + SPACING:
         sys.exit(f"FAIL: a pitch of {pitch} um leaves less than {SPACING} um between squares")
+    if abs(pitch / DRAWING_GRID - round(pitch / DRAWING_GRID)) > 1e-6:
+        sys.exit(f"FAIL: a pitch of {pitch} um is off the {DRAWING_GRID} um grid")
     layout = db.Layout()
     layout.read(source)
     top = layout.cell(top_name)
@@ -66,38 +69,64 @@ def fill(source, top_name, level, pitch, output):
     gds_layer = METAL[level]
     taken = (shapes(gds_layer, DRAWING) + shapes(gds_layer, PIN) + shapes(gds_layer, FILLER)).merged()
     keepout = taken.sized(um(SPACING))
+    # A slanted edge (the pad ring's corners) loses up to a few nm of its
+    # distance when a square moves to the grid: keep one grid step more there
+    keepout += taken.non_rectilinear().sized(um(SPACING + DRAWING_GRID))
     keepout += shapes(*TRANS).sized(um(TRANS_SPACING)) + shapes(*NO_METAL_FILLER)
     keepout += shapes(gds_layer, NOFILL) + shapes(gds_layer, SLIT)
     free = inside - keepout.merged()
 
-    # The squares go into a layout of their own, under a top cell named as
-    # the chip's, so that the merge adds them to the chip's top cell
-    squares = db.Layout()
-    squares.dbu = dbu
-    squares_top = squares.create_cell(top_name)
-    filler_index = squares.layer(gds_layer, FILLER)
-    gap = um(pitch - SQUARE)
-
-    # Fill, then fill what each round leaves, at the same spacing to the
-    # squares already placed. (Bars of 1 x 4 um ahead of the squares were
-    # tried on Metal2 and left its worst window lower, 24.6% against 25.3%.)
-    cell = squares.create_cell(f"topup_fill_m{level}")
+    # Place squares round by round. fill_region fits a grid of squares into
+    # each gap, with the grid's origin chosen for the gap; the squares are
+    # then moved to the 5 nm drawing grid. Wires and earlier fill lie on that
+    # grid, and so do 0.42 um and the 1.42 um pitch, so rounding keeps every
+    # distance at 0.42 um or more. Each round's squares, with their spacing,
+    # come off the gaps before the next round.
+    scratch = db.Layout()
+    scratch.dbu = dbu
+    scratch_square = scratch.create_cell("square")
     box = db.Box(0, 0, um(SQUARE), um(SQUARE))
-    cell.shapes(filler_index).insert(box)
-    step = box.width() + gap
+    scratch_square.shapes(scratch.layer(gds_layer, FILLER)).insert(box)
+    step = um(pitch)
+    grid = um(DRAWING_GRID)
+    squares = db.Region()
     remaining = free
     for _ in range(ROUNDS):
-        left = db.Region()
-        squares_top.fill_region(remaining, cell.cell_index(), box,
-                                db.Vector(step, 0), db.Vector(0, step), None,
-                                left, db.Vector(gap, gap))
-        if left.is_empty():
+        holder = scratch.create_cell("round")
+        holder.fill_region(remaining, scratch_square.cell_index(), box,
+                           db.Vector(step, 0), db.Vector(0, step), None)
+        placed = db.Region()
+        for instance in holder.each_inst():
+            for trans in instance.cell_inst.each_trans():
+                x = int(round(trans.disp.x / grid)) * grid
+                y = int(round(trans.disp.y / grid)) * grid
+                placed.insert(box.moved(db.Vector(x, y)))
+        holder.delete()
+        if placed.is_empty():
             break
-        remaining = left
-    filled = db.Region(squares_top.begin_shapes_rec(filler_index))
-    squares.write(output)
-    print(f"Metal{level}: {filled.area() * dbu * dbu:.0f} um2 of fill in {filled.count()} shapes, "
-          f"{pitch} um pitch ({time.time() - started:.0f} s), in {output}", flush=True)
+        squares += placed
+        remaining = remaining - placed.sized(um(SPACING))
+
+    # Squares that gaps of one round put closer than 0.42 um to each other
+    # come out, both of each pair
+    squares.merged_semantics = False
+    close = squares.space_check(um(SPACING), False, db.Metrics.Euclidian)
+    dropped = squares.interacting(close.polygons(1))
+    squares = squares - dropped
+    squares.merged_semantics = False
+
+    # The squares go into a layout of their own, under a top cell named as
+    # the chip's, so that the merge adds them to the chip's top cell
+    result = db.Layout()
+    result.dbu = dbu
+    result_top = result.create_cell(top_name)
+    cell = result.create_cell(f"topup_fill_m{level}")
+    cell.shapes(result.layer(gds_layer, FILLER)).insert(squares)
+    result_top.insert(db.CellInstArray(cell.cell_index(), db.Trans()))
+    result.write(output)
+    print(f"Metal{level}: {squares.count()} squares, {squares.area() * dbu * dbu:.0f} um2 of fill at a "
+          f"{pitch} um pitch, {dropped.count()} squares dropped for spacing "
+          f"({time.time() - started:.0f} s), in {output}", flush=True)
 
 
 def merge(source, output, fills):
