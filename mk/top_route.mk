@@ -63,3 +63,15 @@ gds-top: $(PD_TOP)/6_final.gds
 
 # Sign-off of the chip needs its routed DEF and its GDS
 signoff-top: $(TOP_NETLIST) $(PD_TOP)/6_final.def $(PD_TOP)/6_final.gds
+
+# Pictures of the routed levels from their GDS, fill hidden
+.PHONY: images-routed
+$(PD_IMAGES)/trk_lane_routed.png: $(PD_LANE)/6_final.gds flow/common/gds_image.py
+	mkdir -p $(PD_IMAGES)
+	$(LAYOUT_PYTHON) flow/common/gds_image.py $< trk_lane $@ 700 --no-fill
+
+$(PD_IMAGES)/elbe_trk_routed.png: $(PD_TOP)/6_final.gds flow/common/gds_image.py
+	mkdir -p $(PD_IMAGES)
+	$(LAYOUT_PYTHON) flow/common/gds_image.py $< elbe_trk $@ 1000 --no-fill
+
+images-routed: $(PD_IMAGES)/trk_lane_routed.png $(PD_IMAGES)/elbe_trk_routed.png
