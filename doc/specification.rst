@@ -383,12 +383,61 @@ Size
 ----
 
 The plan estimated 10,000 cells for the top's own logic and 5,000 for a lane.
-The first synthesis counted 26,007 cells at the top (1,253 of them buffers and
-ties) and 7,397 in a lane (227). Three lanes give 48,198 cells in all, four
-55,595 and five 62,992, so ``N_LANES`` is 3, the count nearest the planned
-30,000. The total is still 60% over that figure. Most of the excess is in the
-FLL's six multipliers, the predictor's load and fit arithmetic and the
-correlator, which the function needs, so nothing was cut or added to meet it.
+The first synthesis counted 25,719 standard cells at the top (24,396 of them
+logic, without buffers, delay cells and ties) and 7,452 in a lane (7,224).
+Three lanes give 48,075 cells in all, four 56,021 and five 63,637, so
+``N_LANES`` is 3, the count nearest the planned 30,000. The total is still
+60% over that figure. Most of the excess is in the FLL's six multipliers, the
+predictor's load and fit arithmetic and the correlator, which the function
+needs, so nothing was cut or added to meet it.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``24c1236ab836bf86481def4a7754558c360b739d``
+(the last change to ``rtl/``), with ``N_LANES`` = 3. The runs of the first
+full pass (placement to GDS and sign-off of both levels) called for no RTL
+change: the one timing miss they found, the hold of ``scan_en`` in scan
+shift, was mended in the layout. A later RTL change needs its reason from a
+report, a review finding or a failing test.
+
+Cell counts of the frozen RTL, standard cells only (the top's 56 pads, seven
+SRAMs and three lane instances aside):
+
+================================  ===========  ===============  ===================================
+level                             cells        cell area (um2)  run
+================================  ===========  ===============  ===================================
+lane, synthesized                 7,452        142,859          ``make synth-lane``
+top, synthesized                  25,418       398,084          ``make synth-top``
+all levels, synthesized           47,774       826,661          top plus three lanes
+lane, routed                      9,169        184,546          lane layout, fill cells aside
+top, routed                       36,025       553,628          chip layout after its ECO, fill aside
+all levels, routed                63,532       1,107,266        top plus three lanes
+================================  ===========  ===============  ===================================
+
+The sign-off command counts by its own rules 25,452 cells in the
+synthesized top and 45,852 in all levels (figures ``synth_cells`` and
+``all_levels_cells`` of the chip's whole sign-off run).
+
+The die and core outline follow from 56% core utilization, as the Elbe-TRK
+floorplan derives it: the synthesized cells of every level with their scan
+flip-flops (966,845 um2), 15% for clock trees and repair (1,111,872 um2) and
+the seven SRAMs (607,603 um2) give 1,719,474 um2, and a core of 3,070,489 um2
+at 56%. The core side, 1,752.3 um, is rounded up to 58 steps of 30.24 um
+(the least common multiple of the 3.78 um row and the 0.48 um site), and the
+core edge sits 362.88 um (12 steps) inside the die edge, for the 70 um seal
+ring offset, the 70 um bond pad, the 180 um pad cell, the 32 um core ring and
+9 um of clearance.
+
+================  ==============  ==============  ===============
+outline           width (um)      height (um)     area (um2)
+================  ==============  ==============  ===============
+die               2,479.68        2,479.68        6,148,812.9
+core              1,753.92        1,753.92        3,076,235.4
+================  ==============  ==============  ===============
+
+On the routed chip the standard cells of every level and the SRAMs fill
+55.7% of the core (``make utilization``).
 
 Floorplan
 ---------
