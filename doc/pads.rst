@@ -197,9 +197,11 @@ must stay within. All delays carry the 5% on-chip variation (late on the
 launching side, early on the capturing side), and the clock uncertainty is
 250 ps for setup and 50 ps for hold.
 
-These budgets are a plan. Each one is shown met in flat timing of the routed
-chip with extracted parasitics at the slow and fast corners. Nothing below
-comes from a placed design yet.
+These budgets are a plan. The flat slack that the routed chip reaches on
+each of them, with the extracted parasitics of both levels at the slow and
+fast corners, is in the table at the end of this document
+(`Flat slack of each interface`_), which ``make interface-table`` writes
+from ``make flat-timing``.
 
 Sample bus
 ~~~~~~~~~~
@@ -347,8 +349,8 @@ slack                             21.63        2.83        6.84
 
 A scan input must be slower than the whole core clock tree. Repair adds
 about 2.2 ns at the slow corner (1.1 ns fast) to each of them. For
-``scan_en`` most of this comes from its buffer tree to the scan flip-flops
-and clock gates. Note that the sample and SPI inputs are timed the
+``scan_en``, which both modes hold still by case analysis and no repair
+sees, four delay cells behind its pad add it (the chip's ECO stage). Note that the sample and SPI inputs are timed the
 same way in shift mode, because their registers are then clocked from the
 ``clk`` pad. The hold delay that repair adds to them for shift mode fits in
 their functional setup slack.
@@ -384,3 +386,5 @@ register clock to output, 0.06 pF        0.57       0.24       sg13g2_sdfrbpq_1 
 The board driver gives a transition of about 0.4 ns (slow) and 0.2 ns (fast)
 at the input pad. The output pad sees about 0.5 ns (slow) and 0.2 ns (fast)
 at ``c2p``.
+
+.. include:: interface_timing.rst

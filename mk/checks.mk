@@ -137,7 +137,7 @@ ir-drop:
 # The kit's antenna deck counts a gate as protected by any driver that a
 # higher metal joins, which passes most nets that cross a lane's edge. This
 # stricter copy, made at build time, counts only a diode, and is run on the
-# chip's GDS (about 20 minutes). Its markers carry no ratio, so every marker
+# chip's GDS (20 to 30 minutes). Its markers carry no ratio, so every marker
 # fails.
 KIT_DRC_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_GDS ?= $(PD_TOP)/6_final.gds
