@@ -78,9 +78,12 @@ gives the same file, and the last whole run on it ended with::
 What was not checked
 --------------------
 
-The deck's density rules were not run and the lane has no metal fill. The
-kit's extraction rules are nominal only, so sign-off scales their
-capacitance by 1.12 and 0.88 for the slow and fast corners. The stricter
-antenna deck for nets across the lane's edge was not run, because that
-needs the top's GDS. The lane's views were rewritten from the routed lane,
-and the top has not yet been placed again against them.
+The deck's density rules were not run and the lane has no metal fill of
+its own: the chip's fill covers the lanes, and the chip's density rules
+pass (runs/signoff_top.rst). The kit's extraction rules are nominal only,
+so sign-off scales their capacitance by 1.12 and 0.88 for the slow and
+fast corners. The stricter antenna deck for nets across the lane's edge
+runs on the chip's GDS (runs/flat_timing.rst). The lane's timing views are
+written one corner a session (``make views-lane``), so that the fast view
+holds the fast corner's delays alone, and the chip was placed, routed and
+signed off against them.

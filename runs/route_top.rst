@@ -161,9 +161,77 @@ placed instance, most of them in the pad ring and 917 inside the core.
 Sign-off allows no device layer over a cell, so the fill may have to keep
 out of cell outlines before DRC passes.
 
+ECO on the routed chip
+----------------------
+
+Flat timing of the routed chip (``make flat-timing``, with the sign-off
+parasitics of both levels) times ``scan_en`` with its case analysis taken
+off in shift mode, against ``scan_clk`` with the tester's 0 ns minimum
+input delay. Both modes of the constraints hold ``scan_en`` still, so no
+repair had seen its edges, and its hold was missed at every one of its
+9,589 scan flip-flops and clock gates::
+
+  scan_enable,shift,fast_1p32V_m40C,hold,-0.806,9589
+  scan_enable,shift,slow_1p08V_125C,hold,-1.684,9589
+
+The whole core clock tree lies ahead of the flip-flops and only the
+enable's buffer tree ahead of their scan inputs. The stage
+``flow/top/eco.tcl`` (``make route-top``) now reads the routed database
+(``6_route.odb``), puts four ``sg13g2_dlygate4sd3_1`` in series between
+the pad cell and the root of the enable's tree, legalizes them with every
+other cell locked, routes the five touched nets again and writes the
+final views. It ends with no router violation and no antenna fault, and
+takes seconds. With the router's extraction of the ECO'd chip and the
+lane's sign-off parasitics, the flat hold slack of ``scan_en`` is
++0.185 ns fast and +0.546 ns slow, with 26.0 and 20.6 ns of setup slack.
+The routed setup report lists the asynchronous inputs again
+(-1.762 ns on the 1PPS synchronizer), for the bond pad reason above.
+
+Second fill
+-----------
+
+The chip's first whole sign-off failed the 25% Metal2 to Metal5 coverage
+rule in the 800 um windows over the lane column. Measured on that GDS with
+a short KLayout script (not committed), the lanes held 8.6% Metal2 wiring
+and 3.7% Metal2 fill: the kit's fill places 4 um and 1 um squares on a
+fixed 6 um and 3 um grid, and the lanes' routing leaves few gaps that wide.
+
+``flow/top/fill_topup.py`` (``make gds-top``) now fits 1 um squares into
+the gaps that remain, 0.42 um from wires, other fill and each other, one
+job a layer, and merges them into the chip. Its first version placed the
+squares where the fitting put them, and the chip's third whole sign-off
+then found them off the 5 nm grid and, where two rounds of fitting met,
+closer than 0.42 um to each other::
+
+  fail rule/M4Fil.b: 1000 of 'Min. Metal4:filler space = 0.42' ...
+  fail rule/metal4_filler_Offgrid: 1342016 of '3.1 metal4_filler_Offgrid: ...
+
+The squares are now moved to the grid, each round's squares come off the
+gaps before the next round, one grid step more is kept from slanted edges
+(the pad ring's corners), and squares closer than 0.42 um to another come
+out in pairs. On the final GDS:
+
+=============  ==================  =============  ===========
+layer          fill added (um2)    squares out    time (s)
+=============  ==================  =============  ===========
+Metal1         483,768             0              144
+Metal2         317,053             230            432
+Metal3         531,752             842            93
+Metal4         667,317             1,710          69
+Metal5         672,111             1,232          69
+=============  ==================  =============  ===========
+
+By the same script the worst 800 um windows then held 25.3% (Metal2) and
+29.1% (Metal3); on the first version they held 40.6% (Metal1), 25.3%
+(Metal2), 29.2% (Metal3), 31.9% (Metal4) and 31.8% (Metal5), with global
+densities of 48.8%, 40.5%, 51.0%, 53.7% and 53.0%, inside the 35 to 60%
+window. Metal2's worst window, over the south lane, passes with 0.3 points
+to spare, and in the lanes almost no gap wide enough for a 1 um square is
+left. Bars of 1 x 4 um ahead of the squares were tried on Metal2 and left
+its worst window lower (24.6%).
+
 What was not run
 ----------------
 
-DRC, LVS, density, power, IR drop and the parasitics and corner checks
-were not run on the GDS, so the fill and the merge are unchecked. The stricter antenna deck for nets across the
-lane edge was not run either. The whole sign-off of the top was not run.
+Everything in this record was judged later by the whole sign-off of the
+chip (runs/signoff_top.rst).

@@ -15,3 +15,6 @@ route_top,global route repaired,0.339,0,0.101,0,,,
 route_top,detailed route extracted,0.373,0,0.140,0,0,550790,36092
 route_top,sign-off,0.256,0,0.088,,0,550790,36092
 signoff_top,sign-off,0.105,0,0.088,,25,553560,
+route_top_eco,ECO routed extracted (router),-1.762,-3.851,0.130,0,0,553628,36025
+signoff_top3,sign-off,0.105,0,0.088,,3642911,553628,36025
+flat_timing,flat timing all levels (sign-off parasitics),0.104,0,0.089,,,1107266,63532
