@@ -136,7 +136,7 @@ def main():
         "analysis in a mode has no path there and no row.",
         "",
         rule,
-        "  ".join(text.ljust(width) for text, width in zip(header, widths)),
+        "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(),
         rule,
     ]
     lines += ["  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip() for row in rows]
