@@ -3,7 +3,7 @@ elbe_trk,bench_concurrent_bursts,3
 elbe_trk,bench_dropped_samples,0
 elbe_trk,bench_lanes,3
 elbe_trk,burst_shortfall,0
-elbe_trk,cell_area_um2,553563
+elbe_trk,cell_area_um2,553628
 elbe_trk,core_area_um2,3.07624e+06
 elbe_trk,die_area_um2,6.14881e+06
 elbe_trk,excepted_endpoints,1335
@@ -15,7 +15,7 @@ elbe_trk,power_mw,44.7898
 elbe_trk,setup_slack_ns,0.105055
 elbe_trk,synth_cells,25452
 elbe_trk,timed_endpoints,23105
-elbe_trk,wire_length_um,3.07128e+06
+elbe_trk,wire_length_um,3.07135e+06
 trk_lane,bench_concurrent_bursts,3
 trk_lane,bench_dropped_samples,0
 trk_lane,bench_lanes,3

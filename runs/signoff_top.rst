@@ -1,5 +1,5 @@
-First whole sign-off of the chip
-================================
+Whole sign-off of the chip
+==========================
 
 The chip was rebuilt from placement with ``make place-top route-top
 gds-top`` and judged with ``signoff run signoff/elbe_trk.toml -j 8
@@ -57,14 +57,71 @@ fill, in 6 or 7 of the 800 x 800 um windows over the lane column::
        coverage ratio for any 800.0 x 800.0 um2 chip area [%]: 25.00'
        at (800.00, 1200.00) in elbe_trk ...
 
-The lanes' GDS carries no metal fill, and the kit's fill script leaves
-their outlines alone, so the windows over them stay short of 25%. The fix
-is a fill of the lane's own GDS, which then needs the lane's sign-off again.
-It stands in ``signoff/pending``.
+The lanes' GDS carries no metal fill. The kit's fill does reach into the
+lane outlines, but its squares sit on a fixed 3 and 6 um grid, and the
+lanes' wiring leaves few gaps that fit it, so the windows over them stay
+short of 25%. It stood in ``signoff/pending``.
 
-What was not run
+Third whole run
+---------------
+
+Between the second and the third run the chip got the ECO behind the
+``scan_en`` pad and the second metal fill (runs/route_top.rst), and
+``make checks`` found the interfaces met (runs/flat_timing.rst). The run
+(``signoff run signoff/elbe_trk.toml -j 8 --record``, 38 minutes) passed 29
+checks, among them timing in both modes at all three corners (setup
++0.105 ns, hold +0.088 ns), LVS, equivalence, crossings and power
+(44.8 mW), and failed drc alone. The coverage rule now passed in every
+window, so its pending row failed as stale, and the second fill broke two
+rules of its own:
+
+=================================  ===========
+class of violation                 markers
+=================================  ===========
+Metal2 fill spacing (M2Fil.b)      135
+Metal3 fill spacing (M3Fil.b)      453
+Metal4 fill spacing (M4Fil.b)      1,000
+Metal5 fill spacing (M5Fil.b)      651
+Metal1 fill off the 5 nm grid      19,964
+Metal3 fill off the 5 nm grid      792,912
+Metal4 fill off the 5 nm grid      1,342,016
+Metal5 fill off the 5 nm grid      1,485,780
+stale pending row (M*Fil.h)        1
+=================================  ===========
+
+The fill now keeps to the grid and its spacing (runs/route_top.rst), and
+the pending row is gone.
+
+Fourth whole run
 ----------------
 
-Flat timing of both levels with the routed parasitics was not repeated on
-this layout, so the interface budget table of the pad ring is not yet shown
-met in it. The stricter antenna deck on the chip's GDS was not run.
+The fourth run, on the final GDS with the corrected second fill and an
+empty pending list (``signoff run signoff/elbe_trk.toml -j 8 --record``,
+33 minutes), ended::
+
+  SIGNOFF PASS elbe_trk: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+=================================  =====================================
+figure                             value
+=================================  =====================================
+setup slack, func, slow            +0.105 ns (typical +2.934, fast +4.495)
+hold slack, worst                  +0.088 ns (shift, fast)
+hold slack, func, fast             +0.108 ns
+power (workload, typical)          44.8 mW
+IR drop, worst rail                0.456% (5.47 mV)
+clock skew, core clock             195 ps (the command's figure)
+DRC markers                        0
+LVS                                26 of 26 items
+placed cells at the top            36,025 (553,628 um2)
+signal wiring                      3,071,353 um, 289,780 vias
+=================================  =====================================
+
+The drc check's notes say what it leaves out: the lane, the SRAMs, the bond
+pads and the pad cells are black boxes there (the lane passed its own run),
+and 747 markers where a bond pad meets its I/O cell (the kit's Pad.fR_M2 to
+Pad.fR_TM2 rules) fall inside those boxes and are not counted. The rtl check
+notes that 206 of its 14,993 compare points (the FLL's cross products) rest
+on 20,000 random cycles rather than a proof.
+
+The stricter antenna deck on this GDS (``make antenna-strict``) is in
+runs/flat_timing.rst.
