@@ -84,6 +84,7 @@ Other checks
 - IR drop: the worst drops of both levels add up to 4.53 mV (0.38%) on VDD
   and 5.72 mV (0.48%) on VSS, against 3% of 1.20 V; the top alone drops
   0.37% and 0.46% against its 2%, a lane 0.01% and 0.02% against its 1%.
-- Stricter antenna deck (``make antenna-strict``): no marker in its 31
-  antenna rules, on the chip's GDS before the ECO and second fill; the run
-  on the final GDS is in runs/signoff_top.rst.
+- Stricter antenna deck (``make antenna-strict``, run apart from
+  ``make checks``): no marker in its 31 antenna rules on the final GDS of
+  the chip, the one of the fourth whole sign-off (23 minutes), as on the
+  GDS before the ECO and the second fill.

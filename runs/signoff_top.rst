@@ -123,5 +123,5 @@ Pad.fR_TM2 rules) fall inside those boxes and are not counted. The rtl check
 notes that 206 of its 14,993 compare points (the FLL's cross products) rest
 on 20,000 random cycles rather than a proof.
 
-The stricter antenna deck on this GDS (``make antenna-strict``) is in
-runs/flat_timing.rst.
+The stricter antenna deck (``make antenna-strict``) found no marker on
+this GDS (runs/flat_timing.rst).
