@@ -61,8 +61,9 @@ $(PD_TOP)/6_final.gds: $(PD_TOP)/6_kitfill.gds $(TOPUP_FILLS) flow/top/fill_topu
 
 gds-top: $(PD_TOP)/6_final.gds
 
-# Sign-off of the chip needs its routed DEF and its GDS
-signoff-top: $(TOP_NETLIST) $(PD_TOP)/6_final.def $(PD_TOP)/6_final.gds
+# Sign-off of the chip needs its routed DEF, its GDS and the lane's abstract
+# and timing views at every corner (the chip's flow reads only two of them)
+signoff-top: $(TOP_NETLIST) $(PD_TOP)/6_final.def $(PD_TOP)/6_final.gds abstract-lane
 
 # Pictures of the routed levels from their GDS, fill hidden
 .PHONY: images-routed
