@@ -19,3 +19,5 @@ route_top_eco,ECO routed extracted (router),-1.762,-3.851,0.130,0,0,553628,36025
 signoff_top3,sign-off,0.105,0,0.088,,3642911,553628,36025
 flat_timing,flat timing all levels (sign-off parasitics),0.104,0,0.089,,,1107266,63532
 signoff_top4,sign-off,0.105,0,0.088,,0,553628,36025
+rebuild_lane,sign-off (clean checkout),1.028,0,0.050,,0,184546,9169
+rebuild_top,sign-off (clean checkout),0.105,0,0.088,,0,553628,36025
