@@ -106,3 +106,8 @@ max = 0
 figure = "bench_lanes"
 min = 3
 max = 5
+
+# Outline fixed at RTL freeze: 2,479.68 um square
+[[goal]]
+figure = "die_area_um2"
+max = 6148813
