@@ -179,11 +179,15 @@ signoff-early-lane: $(PD_LANE)/2_place_global.odb
 signoff-early-top: $(TOP_NETLIST)
 	signoff run signoff/elbe_trk.toml --early $(TOP_NETLIST) -j $(THREADS) --out $(SIGNOFF_DIR)/elbe_trk.early
 
+# Add SIGNOFF_FLAGS=--release for the release bars, or --record after a change
+# that moves the main figures
+SIGNOFF_FLAGS ?=
+
 signoff-lane:
-	signoff run signoff/trk_lane.toml -j $(THREADS) --out $(SIGNOFF_DIR)/trk_lane
+	signoff run signoff/trk_lane.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/trk_lane
 
 signoff-top: signoff-lane
-	signoff run signoff/elbe_trk.toml -j $(THREADS) --out $(SIGNOFF_DIR)/elbe_trk
+	signoff run signoff/elbe_trk.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/elbe_trk
 
 # Every level from its RTL to GDS, the command on each, then the project's
 # own checks and the stricter antenna deck on the chip's GDS

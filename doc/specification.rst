@@ -391,6 +391,13 @@ Three lanes give 48,075 cells in all, four 56,021 and five 63,637, so
 predictor's load and fit arithmetic and the correlator, which the function
 needs, so nothing was cut or added to meet it.
 
+The planned size is therefore the one that trial synthesis gave. The first
+estimate of 30,000 cells was low, and with ``N_LANES`` = 3 the design
+synthesizes to about 47,800 standard cells (47,774 at RTL freeze, table
+below), neither padded nor cut. Every size and margin after the first
+synthesis (lane outline, core, die, grid and budgets) was derived from that
+count, not from the estimate.
+
 RTL freeze
 ----------
 
@@ -435,6 +442,9 @@ outline           width (um)      height (um)     area (um2)
 die               2,479.68        2,479.68        6,148,812.9
 core              1,753.92        1,753.92        3,076,235.4
 ================  ==============  ==============  ===============
+
+The chip's sign-off holds this outline as a goal: ``die_area_um2`` at most
+6,148,813 um2.
 
 On the routed chip the standard cells of every level and the SRAMs fill
 55.7% of the core (``make utilization``).
