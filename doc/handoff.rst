@@ -1,0 +1,260 @@
+Elbe-TRK hand-off notes
+=======================
+
+Elbe-TRK is a LEO Doppler tracking bank in IHP SG13G2. Complex baseband at
+80 MSps enters on the west pads, crosses into the 133 MHz core and feeds
+three hardened correlator lanes (``trk_lane``), which share a
+frequency-locked loop, a 256-track table in seven SRAMs and an SPI host
+port. The die is 2,479.68 um square with a 56-pad ring for a 56-lead QFN.
+These notes are for you if you place the chip in its package and on a board,
+or if you test it. The function is in the Elbe-TRK specification, and what
+you see at the pins and registers is in the Elbe-TRK interface.
+
+Release
+-------
+
+The following entries are filled in when the release is built. Until then
+every view below comes from the build in which both levels were signed off,
+and the hashes in the manifest will change at release, because the GDS
+writer stamps each build with its date.
+
+=======================  ==============================================
+item                     value
+=======================  ==============================================
+release tag              *to be filled in at release*
+commit                   *to be filled in at release*
+tool versions            *to be filled in at release*
+=======================  ==============================================
+
+The implementation tools, their versions and the step that each of them
+runs are listed in ``tools/README.rst``.
+
+Delivered views
+---------------
+
+``make handoff`` collects the signed-off views of both levels into
+``build/handoff/`` and writes a manifest with the SHA-256 of each file. The
+small views, such as the pad list and the scan description, are also
+committed under ``handoff/``.
+
+=================================  ===========================================================
+view                               contents
+=================================  ===========================================================
+chip GDS                           final layout with pad ring, bond pads, seal ring and fill
+chip netlist                       routed netlist of ``elbe_trk``, lanes and SRAMs as macros
+chip SPEF                          extracted parasitics at slow_1p08V_125C, typ_1p20V_25C
+                                   and fast_1p32V_m40C
+chip SDC                           functional mode and scan shift mode
+lane GDS and LEF                   layout and abstract of ``trk_lane``
+lane Liberty                       timing view at each of the three corners
+lane netlist                       routed netlist of ``trk_lane``
+pad list                           pad number, pin, direction, side and instance of all 56 pads
+bonding diagram                    pad to lead bonds (pad *n* is bonded to lead *n*)
+interface budget table             each interface's budget and its flat slack at both corners
+sign-off reports                   the whole sign-off report of each level
+scan description                   chains, their ports, lengths and the order of segments
+manifest                           every file with its size and SHA-256
+=================================  ===========================================================
+
+The chip's views only make sense together with the lane's, because the chip
+netlist and GDS instantiate ``trk_lane`` three times. The SRAMs
+(RM_IHPSG13_1P_256x64_c2_bm_bist and RM_IHPSG13_1P_256x48_c2_bm_bist) and
+the pad cells (sg13g2_io) are the kit's own, and you take their views from
+the PDK.
+
+Sign-off state
+--------------
+
+Both levels pass their whole sign-off, and the pending list is empty.
+``make signoff`` on a clean checkout rebuilt both levels to GDS and passed
+both sign-offs, the project's own checks and the stricter antenna deck
+again.
+
+============================  ======================================  ===================
+figure                        result                                  run
+============================  ======================================  ===================
+lane, whole sign-off          SIGNOFF PASS, 28 checks                 runs/route_lane.rst
+chip, whole sign-off          SIGNOFF PASS, 30 checks                 runs/signoff_top.rst
+                              (fourth run)
+clean rebuild                 both levels pass again                  runs/rebuild.rst
+setup slack, core clock       lane +1.028 ns, chip +0.105 ns          both records
+hold slack, fast corner       lane +0.050 ns, chip +0.088 ns          both records
+flat timing, all levels       setup +0.104 ns, hold +0.089 ns         runs/flat_timing.rst
+DRC and LVS                   clean at both levels                    both records
+stricter antenna deck         no marker in 31 rules                   runs/flat_timing.rst
+power, workload, typical      44.8 mW                                 runs/signoff_top.rst
+============================  ======================================  ===================
+
+Note that the chip's DRC treats the lane, the SRAMs, the pad cells and the
+bond pads as black boxes. The lane is checked in its own run, and 747
+markers where a bond pad meets its I/O cell fall inside those boxes and
+are not counted.
+
+Operating modes
+---------------
+
+The chip has two modes. The constraints time each of them in its own SDC.
+
+==================  ===========  =========  ============================================
+mode                scan_mode    scan_en    clocks
+==================  ===========  =========  ============================================
+functional          0            0          ``clk`` 133 MHz (7.518 ns), ``samp_clk``
+                                            80 MHz, ``spi_sclk`` up to 20 MHz
+scan shift          1            1          every register on the ``clk`` pad at
+                                            25 MHz (40 ns)
+==================  ===========  =========  ============================================
+
+In functional use you must hold ``scan_en`` and ``scan_mode`` low.
+
+To enter scan shift, drive ``scan_mode`` = 1 and ``scan_en`` = 1 and run
+the tester clock on ``clk``. The clock muxes then put the sample and SPI
+registers on ``clk``, and ``scan_mode`` holds every reset inactive,
+including the SPI reset from ``spi_cs_n``. Both clock gates of every lane
+are enabled by ``scan_en`` through their test enable. The constraints let
+the tester's inputs change up to 10 ns after the rising edge of ``clk`` and
+expect the outputs to be valid 10 ns before the next rising edge, with a
+minimum delay of 0 ns on both.
+
+There are four chains, from ``scan_in[k]`` to ``scan_out[k]`` on the south
+pads. Chain *k* passes through segment *k* of lane 0, lane 1 and lane 2 in
+turn and then through its share of the top's flip-flops.
+
+==========================  ======================
+item                        flip-flops
+==========================  ======================
+lane segment                459
+top share of a chain        1,018 or 1,019
+chain                       2,395 or 2,396
+all chains                  9,583
+==========================  ======================
+
+``make scan-flush`` shifts a pattern through every chain of the routed
+netlists, and it passed on the signed-off chip (runs/flat_timing.rst).
+Only the shift mode is timed. A capture cycle, with ``scan_en`` = 0 while
+``scan_mode`` = 1, is not a constrained mode, and the project has generated
+no test patterns for it. The SRAMs' BIST ports are tied inactive, so the
+SRAMs can be reached only through the host's track commands.
+
+Reset and power-up
+------------------
+
+The project's documents give no order for the core and I/O supplies. After
+both supplies are up, bring the chip out of reset as follows.
+
+1. Hold ``rst_n`` low for at least 100 ns with ``clk`` and ``samp_clk``
+   running.
+2. Release ``rst_n``. Each clock domain leaves reset two edges of its own
+   clock later. The first sample counted (sample time 0) is the one taken
+   at the third rising edge of ``samp_clk`` after ``rst_n`` rises.
+3. Configure the chip over SPI, write the state of each track and set its
+   valid bit, then set the scheduler enable (CTRL[1]).
+
+The chip reset clears every register, the track-valid vector and the FIFOs
+but not the SRAMs, whose contents are undefined after power-up. No track is
+scanned until you set its valid bit, so you must write a track's state
+before you make it valid. The other resets, their minimum lengths and what
+each clears are in the Elbe-TRK interface, section Resets, and the
+behaviour of each clock domain is in the Elbe-TRK specification, section
+Clocks and resets.
+
+SPI host
+--------
+
+The host port is an SPI mode 0 slave on ``spi_sclk``, ``spi_cs_n``,
+``spi_mosi`` and ``spi_miso``, with frames of 40 clock cycles. The frame
+format, the read latency of one frame, the timing limits between frames and
+the rule for the first frame after a reset are given in the Elbe-TRK
+interface, section SPI. The register map is in its section Registers. A
+frame sent while ``rst_n`` is low is not taken.
+
+Board timing
+------------
+
+The chip meets the following board timing at the slow and fast corners,
+with the board driver modelled as sg13g2_buf_4 and a 10 pF load on every
+output. Each interface's budget, from the board to the first register, is
+derived in the Elbe-TRK pad ring, section Pad-to-register budgets, and the
+flat slack that the routed chip reaches on each is in its table Flat slack
+of each interface.
+
+=========================  ==============================================  ========================
+interface                  board timing                                    tightest flat slack
+=========================  ==============================================  ========================
+sample bus                 1.0 ns min, 5.0 ns max after ``samp_clk`` rise  setup, slow +2.323 ns
+SPI inputs                 20 ns max after ``spi_sclk`` rise, 0 ns min     hold, fast +0.828 ns
+SPI output (``spi_miso``)  valid 25 ns before the sampling ``spi_sclk``    hold, fast +2.287 ns
+                           rise, 0 ns min
+``irq``, ``status[1:0]``   asynchronous, 20 ns from register to pad        max, slow +14.062 ns
+scan inputs                10 ns max, 0 ns min after ``clk`` rise          ``scan_en`` hold, fast
+                                                                           +0.160 ns
+scan outputs               valid 10 ns before ``clk`` rise, 0 ns min       hold, fast +2.674 ns
+``rst_n``, ``pps``         asynchronous, through synchronizers             not timed
+=========================  ==============================================  ========================
+
+The flat slacks are those of ``make checks`` after the chip's third whole
+sign-off (runs/flat_timing.rst). Every output pad is sg13g2_IOPadOut16mA,
+whose rising delay into 10 pF is 4.46 ns at the slow corner. The pads are
+timed with the kit's I/O Liberty at 3.0 V (slow) and 3.6 V (fast) on
+``IOVDD``.
+
+Supply pads
+-----------
+
+The seven core pairs (``VDD``, ``VSS``) and four I/O pairs (``IOVDD``,
+``IOVSS``) must all be bonded. The kit gives no current rating for its
+supply pad cells. Neither the Liberty nor the LEF of sg13g2_io holds one,
+and its documentation lists only the area and leakage of
+sg13g2_IOPadVdd and sg13g2_IOPadVss. The project therefore rates each core
+supply pad at its core-side supply pin, 70 um of TopMetal1 at the
+technology LEF's 15 mA/um, which gives 1,050 mA. The currents below come
+from the sign-off power solver at the typical corner (1.20 V) with the
+workload's activity, in the chip's last whole sign-off run, and were read
+by ``scripts/current_density.py`` as ``make current-density`` runs it. The
+largest, 13.65 mA, is the one that runs/flat_timing.rst records.
+
+=====  ========  ===============  ============  ===========
+pad    supply    instance         current (mA)  rating (mA)
+=====  ========  ===============  ============  ===========
+15     VDD       u_pad_vdd_0      10.65         1,050
+16     VSS       u_pad_vss_0      7.07          1,050
+23     VSS       u_pad_vss_1      4.68          1,050
+24     VDD       u_pad_vdd_1      4.47          1,050
+40     VSS       u_pad_vss_2      13.02         1,050
+41     VDD       u_pad_vdd_2      13.65         1,050
+42     VSS       u_pad_vss_3      7.19          1,050
+43     VDD       u_pad_vdd_3      3.65          1,050
+44     VSS       u_pad_vss_4      0.91          1,050
+45     VDD       u_pad_vdd_4      0.06          1,050
+48     VDD       u_pad_vdd_5      0.04          1,050
+49     VSS       u_pad_vss_5      0.07          1,050
+51     VSS       u_pad_vss_6      4.52          1,050
+52     VDD       u_pad_vdd_6      5.02          1,050
+=====  ========  ===============  ============  ===========
+
+Pads 45, 48 and 49 carry less than 0.1 mA each in the solver's model. The
+I/O supply pads are not in that model, and their currents have not been
+computed.
+
+Known weaknesses and open items
+-------------------------------
+
+Each of these is written down where it is measured.
+
+* The standard cells number 60% more than the planned 30,000
+  (runs/synth_first.rst).
+* The FLL's largest correction is about 19 Hz a dump, so a burst removes
+  only about half of its start error.
+* A lane is taken 1,024 samples before its burst.
+* A saturated history offset is reached by the model's tests alone.
+* Mutants that no test at the pins can show are explained in
+  tb/README.rst.
+* The sign-off's RTL check rests 206 of its 14,993 compare points (the
+  FLL's cross products) on 20,000 random cycles rather than a proof.
+* Metal2's worst 800 um window passes its 25% fill rule with 0.3 points to
+  spare.
+* The supply pad rating above is the project's own, because the kit gives
+  none.
+* No capture patterns exist for the scan chains, and the SRAMs have no
+  test access of their own.
+
+.. include:: unit_area.rst
