@@ -155,6 +155,56 @@ The order follows these rules.
 * I/O pair 3 at the north end of the west side feeds the I/O rail of the
   west pads, where there are no supply pads.
 
+Pad list and bonding
+--------------------
+
+``make pad-list`` reads the pad list from the chip's final layout
+(``build/pd/elbe_trk/6_final.def``) into ``build/pads/elbe_trk_pads.csv``. It
+fails if a pad cell, bond pad or pin of the layout differs from the pad order
+above, or if the GDS has no bond pad at one of the centres. Bond pad centres
+are in um from the die's lower-left corner. ``make pad-list-doc`` copies the
+table into this document.
+
+.. include:: pad_list.rst
+
+No package drawing is available, so the bonding diagram places the die on a
+common 56-lead QFN with the dimensions below, which are assumed.
+
+======================  ==========================================
+package item            assumed size
+======================  ==========================================
+body                    8.0 x 8.0 mm
+leads                   14 a side at 0.5 mm pitch, 0.25 x 0.4 mm
+exposed pad             5.6 x 5.6 mm, die centred on it
+======================  ==========================================
+
+Each wire runs from its bond pad centre to the inner end of its lead, 0.4 mm
+inside the body edge. ``make bonding-diagram`` draws the picture and writes
+each wire's length and its angle from the normal of its pad edge to
+``build/pads/bond_wires.csv``. It fails if two wires cross.
+``make bonding-diagram-doc`` copies the picture here.
+
+.. image:: img/bonding_diagram.png
+   :width: 480
+   :alt: bonding diagram of the die on the assumed 56-lead QFN, with a wire from each pad to its lead
+
+The figures below come from ``make bonding-diagram`` on the signed-off layout.
+Lengths are measured in the plane, without the loop height.
+
+=========  ==============  ===========  ===========
+wire       pad             length (mm)  angle (deg)
+=========  ==============  ===========  ===========
+longest    42 (VSS)        3.46         44.6
+steepest   1 (samp_i[5])   3.46         44.6
+shortest   8 (samp_q[0])   2.47         4.2
+=========  ==============  ===========  ===========
+
+The bond pads of a side span 1.65 mm and its leads 6.5 mm, so the wires fan
+out towards the corners. The eight corner pads (1, 14, 15, 28, 29, 42, 43 and
+56) have the longest and steepest wires, 3.45 to 3.46 mm at 44.4 to 44.6
+degrees. You must check these wires against the real package drawing and
+its bonding rules, which were not available.
+
 Output drive
 ------------
 
