@@ -137,7 +137,11 @@ def merge(source, output, fills):
         layout.read(path)
     if [cell.name for cell in layout.top_cells()] != tops:
         sys.exit(f"FAIL: the fill files brought other top cells: {[cell.name for cell in layout.top_cells()]}")
-    layout.write(output)
+
+    # Leave the timestamps out, so that the same inputs give the same file
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(output, save)
     print(f"wrote {output} with {len(fills)} fill layers")
 
 
