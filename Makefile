@@ -30,6 +30,9 @@ help:
 	@echo "make model-test                reference model tests"
 	@echo "make signoff-early-lane/top    sign-off constraint checks before routing"
 	@echo "make ci                        every check that CI runs"
+	@echo "make handoff-views             GDS, LEF, Liberty, netlists, SDC, scan description and pads into build/handoff"
+	@echo "make handoff                   the hand-off views with the sign-off's SPEF, reports and budget table"
+	@echo "make handoff-commit            copy the small hand-off views into handoff/"
 
 # Physical design settings
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -190,10 +193,11 @@ signoff-top: signoff-lane
 	signoff run signoff/elbe_trk.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/elbe_trk
 
 # Every level from its RTL to GDS, the command on each, then the project's
-# own checks and the stricter antenna deck on the chip's GDS
+# own checks, the stricter antenna deck on the chip's GDS and the hand-off
 signoff: signoff-top
 	$(MAKE) --no-print-directory checks
 	$(MAKE) --no-print-directory antenna-strict
+	$(MAKE) --no-print-directory handoff
 
 # Continuous integration, every step counted
 CI_STEPS := signoff-design-lane signoff-design-top place-lane-full equiv-lane-placed \
