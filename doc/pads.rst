@@ -38,6 +38,20 @@ ring is joined to them at the core supply pads. The bond pad (70 x 70 um)
 sits outside the cell and the seal ring takes another 70 um, which puts the
 outer edge of the pad row 140 um inside the die edge.
 
+The bond pads are placed as the kit places them, at (5, -70) um in the frame
+of their pad cell, where they meet the 70 x 3 um ``pad`` strip that every
+kit pad cell carries on Metal2 to TopMetal2 along its outer edge. The GDS is
+streamed with the kit's own 70 um square bond pad, whose lowest metal is
+Metal3. The flow platform's ``bondpad_70x70`` also covers Metal2, and with it
+the chip showed 434 more markers of the kit's recommended rule Pad.fR_M2.
+Because the strip is only 3 um long, the kit's deck still reports 313
+markers of Pad.fR_M3 to Pad.fR_TM2 at these junctions (56 on each of Metal3,
+Metal4, Metal5 and TopMetal1, and 89 on TopMetal2). These come with the
+kit's pad cells placed as the kit documents them, and Pad.fR, a 7 um exit
+length, is a recommended rule, not a mandatory one (SG13G2 Layout Rules,
+sections 4.1 and 6.9). The pad junction run record gives the evidence and
+the counts.
+
 The RTL places each pad through a wrapper (``trk_pad_in``, ``trk_pad_out``
 or ``trk_pad_supply``) whose kit cell is named ``u_cell``. The wrapper
 instances are named as follows, and the pad placement script finds the pads
