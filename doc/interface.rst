@@ -108,7 +108,8 @@ MOSI and ``spi_cs_n`` setup to SCLK rise    board: 20 ns
 =========================================  ===============
 
 A frame shorter than 40 edges is discarded when ``spi_cs_n`` rises. While the
-chip reset is asserted no frame is taken.
+chip reset is asserted no frame is taken, and the first frame after it must
+keep the host rules in section Resets.
 
 Registers
 ---------
@@ -243,8 +244,8 @@ Resets
 reset                  what it clears                                            minimum
 =====================  ========================================================  ==============
 ``rst_n`` low          everything: registers, valid vector, FIFOs, lanes, SPI     100 ns
-                       frame and MISO registers. SRAM contents are kept
-``spi_cs_n`` high      SPI bit counter and shift register only                    400 ns
+                       frame register and toggle. SRAM contents are kept
+``spi_cs_n`` high      SPI bit counter, shift register and MISO register only     400 ns
 CTRL[0] set            sample path, lanes, lane slots, load pipeline,            one SPI frame
                        FLL lane state (see the specification)
 =====================  ========================================================  ==============
@@ -256,3 +257,47 @@ SPI frame during the chip reset is not taken. Registers in the core can be
 written during a sample-path reset. ``samp_clk`` may stop and start again at
 any time: the chip counts only the samples it takes, and a loaded burst waits
 for its own start sample.
+
+The SPI frame register and its request toggle are clocked by ``spi_sclk`` but
+cleared by the synchronized core reset, whose release has no relation to
+SCLK. They load only on the 40th rising SCLK edge of a frame, and that edge
+must not meet the release. You must keep these host rules around a chip
+reset:
+
+==============================================  ==================================================
+host rule                                       limit
+==============================================  ==================================================
+first ``spi_cs_n`` fall after ``rst_n`` rises   50 ns or more
+frame in progress when ``rst_n`` falls          cut short, ``spi_cs_n`` rising before its 40th edge
+==============================================  ==================================================
+
+The 50 ns follows from the time the release takes after ``rst_n`` rises at
+its pin. Because ``rst_n`` has no phase relation to ``clk``, the first edge
+that takes the release at the synchronizer can come up to one full period
+after it arrives there, and the second stage follows one period later. The
+frame toggle's two-flop synchronizer in the core is released by the same
+edge and is timed against the next ``clk`` edge, which adds nothing.
+
+=================================================  ===========  ==============
+step                                               slow corner  sign-off bound
+=================================================  ===========  ==============
+``rst_n`` pin to the synchronizer, with recovery   2.91 ns      7.518 ns
+first ``clk`` edge at the synchronizer             7.518 ns     7.518 ns
+second stage                                       7.518 ns     7.518 ns
+synchronizer to the SPI frame register, with       1.46 ns      7.518 ns
+recovery
+release complete                                   19.4 ns      30.1 ns
+=================================================  ===========  ==============
+
+The slow-corner delays were read with OpenROAD from the routed database and
+slow-corner parasitics of the chip's last whole sign-off run. The bounds are
+the one-cycle limits that sign-off timing holds on the two paths. With
+``spi_cs_n`` falling 50 ns after ``rst_n`` rises and its 20 ns setup to SCLK,
+the first rising SCLK edge of the frame comes at 70 ns or later, over twice
+the bound, and its 40th edge at 2,020 ns or later. The whole first frame is
+then shifted with the logic behind the port out of reset.
+
+If you break the first rule, a frame whose 40th edge meets the release can be
+lost, or its request toggle can go metastable. A frame that the chip reset
+interrupts and that you still complete to 40 edges after ``rst_n`` rises can
+be taken with bits that were shifted during the reset.

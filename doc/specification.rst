@@ -348,8 +348,9 @@ and dumps use enables.
 
 Each domain has its own reset synchronizer, asserted at once and released
 after two edges of its clock. ``spi_cs_n`` high resets only the SPI bit
-counter and shift register. The received-frame register, its request toggle
-and the MISO register are cleared by the chip reset alone, and the frame
+counter, the shift register and the MISO output register, so that every
+frame starts with MISO low. The received-frame register and its request
+toggle are cleared by the chip reset alone, and the frame
 register is overwritten only at the end of the next frame, long after the core
 has taken it.
 
