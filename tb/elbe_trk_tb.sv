@@ -59,6 +59,7 @@ module elbe_trk_tb;
   localparam real SPI_HALF   = 25.0;
   localparam real SPI_GAP    = 400.0;
   localparam real RESET_MIN  = 100.0;
+  localparam real FIRST_FRAME = 50.0;
 
   // Chip pins
   logic       clk       = 1'b0;
@@ -410,6 +411,52 @@ module elbe_trk_tb;
   bit [6:0]  spi_status   = '0;
   int        frame_count  = 0;
 
+  // First frame after a chip reset. A negative host_wait lets the host ignore the rule.
+  realtime   host_rise_at = 0;
+  real       host_wait    = FIRST_FRAME;
+
+  // Check the host rule at the pins
+  realtime   pin_rise_at  = -1.0e9;
+  realtime   pin_fall_at  = -1.0e9;
+  realtime   cs_fall_at   = 0;
+  real       first_gap    = 0.0;
+  int        frame_edges  = 0;
+  int        rule_breaks  = 0;
+
+  always @(negedge rst_n)
+    pin_fall_at = $realtime;
+
+  always @(posedge rst_n)
+    pin_rise_at = $realtime;
+
+  // Judge a step later so that an rst_n edge in the same time step has been recorded.
+  always @(negedge spi_cs_n) begin
+    cs_fall_at = $realtime;
+    frame_edges = 0;
+    #0.001;
+    if (cs_fall_at > 0.0) begin
+      first_gap = cs_fall_at - pin_rise_at;
+      if (pin_fall_at > pin_rise_at) begin
+        rule_breaks++;
+        note_error("host rule: spi_cs_n fell while rst_n was low");
+      end else if (first_gap < FIRST_FRAME - 0.0005) begin
+        rule_breaks++;
+        note_error($sformatf("host rule: spi_cs_n fell %0.3f ns after rst_n rose, %0.1f ns is the least",
+                             first_gap, FIRST_FRAME));
+      end
+    end
+  end
+
+  always @(posedge spi_sclk) begin
+    if (spi_cs_n === 1'b0) begin
+      frame_edges++;
+      if (frame_edges == 40 && pin_fall_at >= cs_fall_at) begin
+        rule_breaks++;
+        note_error("host rule: a frame reached its 40th edge after rst_n fell inside it");
+      end
+    end
+  end
+
   function automatic bit [31:0] id_value();
     return ID_UPPER | 32'(n_lanes);
   endfunction
@@ -495,6 +542,13 @@ module elbe_trk_tb;
     mask = write_mask(request_addr);
     if ($realtime < spi_ready_at)
       #(spi_ready_at - $realtime);
+
+    // Keep the first-frame rule after a chip reset
+    if (host_wait >= 0.0) begin
+      wait (rst_n === 1'b1);
+      if ($realtime < host_rise_at + host_wait)
+        #(host_rise_at + host_wait - $realtime);
+    end
 
     // Hold the pin checks while a write that moves them is in progress
     if (write && (request_addr == ADDR_CTRL || request_addr == ADDR_IRQ_ENABLE ||
@@ -640,11 +694,17 @@ module elbe_trk_tb;
     status_settle = $realtime + 20.0;
   endtask
 
+  // Release the chip reset and let the host time its next frame from here.
+  task automatic release_reset();
+    rst_n = 1'b1;
+    host_rise_at = $realtime;
+  endtask
+
   task automatic pulse_reset(real width = RESET_MIN);
     rst_n = 1'b0;
     reset_bookkeeping();
     #(width);
-    rst_n = 1'b1;
+    release_reset();
   endtask
 
   // Reset with both clocks at fixed phases to rst_n, so that a trial repeats cycle for cycle.
@@ -656,7 +716,7 @@ module elbe_trk_tb;
     #(RESET_MIN);
     @(posedge clk);
     #(0.37 * clk_period);
-    rst_n = 1'b1;
+    release_reset();
     samp_hold = 1'b0;
   endtask
 
@@ -1256,7 +1316,7 @@ module elbe_trk_tb;
     spi_cs_n = 1'b1;
     reset_bookkeeping();
     #(150.0 + 10.0 * (rand32() % 100) / 100.0);
-    rst_n = 1'b1;
+    release_reset();
     monitor_on = 1'b1;
     reg_read(ADDR_ID, id);
     if (id[31:8] !== ID_UPPER[31:8])
@@ -1571,7 +1631,7 @@ module elbe_trk_tb;
     reset_bookkeeping();
     pps = 1'b1;
     #(RESET_MIN);
-    rst_n = 1'b1;
+    release_reset();
     wait_samples(200);
     expect_reg(ADDR_PPS_COUNT, 32'd0, '1, "PPS_COUNT with pps high through the reset");
     pps = 1'b0;
@@ -1931,6 +1991,45 @@ module elbe_trk_tb;
     spi_frame(1'b1, ADDR_ID, '0);
   endtask
 
+  // First frame at the host rule's limit, after chip resets at eight phases of clk
+  task automatic first_frame_trials();
+    bit [31:0] value;
+    real       gap;
+    for (int phase = 0; phase < 8; phase++) begin
+      value = rand32() & write_mask(ADDR_FLL_CFG);
+      if ($realtime < spi_ready_at)
+        #(spi_ready_at - $realtime);
+      rst_n = 1'b0;
+      reset_bookkeeping();
+      #(RESET_MIN);
+      @(posedge clk);
+      #(phase * clk_period / 8.0);
+
+      // Write as the first frame, so that a frame the reset drops shows in the read-back
+      if (host_wait >= 0.0) begin
+        release_reset();
+        reg_write(ADDR_FLL_CFG, value);
+      end else begin
+        fork
+          reg_write(ADDR_FLL_CFG, value);
+          begin
+            #(-host_wait);
+            release_reset();
+          end
+        join
+      end
+      gap = cs_fall_at - pin_rise_at;
+      say($sformatf("reset_min: first frame at clk phase %0d/8, spi_cs_n fell %0.3f ns after rst_n rose",
+                    phase, gap));
+
+      // Read the register back, then ID twice so that the first ID read is checked too
+      expect_reg(ADDR_FLL_CFG, value, '1, $sformatf("first frame after a reset at clk phase %0d", phase));
+      spi_frame(1'b1, ADDR_ID, '0);
+      spi_frame(1'b1, ADDR_ID, '0);
+    end
+    say($sformatf("reset_min: 8 first frames, %0d host rule breaks", rule_breaks));
+  endtask
+
   task automatic run_reset_min();
     bit [31:0] time_before;
     bit [31:0] time_after;
@@ -1938,6 +2037,9 @@ module elbe_trk_tb;
     bit [31:0] values[$];
     int        cut;
     start_chip();
+    quiet = 1'b1;
+    first_frame_trials();
+    quiet = 1'b0;
 
     // Chip reset alone, at steps of the sample clock
     for (int phase = 0; phase < 6; phase++) begin
@@ -2378,6 +2480,7 @@ module elbe_trk_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_period));
+    void'($value$plusargs("first_frame_ns=%f", host_wait));
     void'($value$plusargs("cases=%s", case_root));
     verbose = $test$plusargs("verbose");
     rng_state = {mix32(32'(seed)), mix32(32'(seed) ^ 32'h5555_AAAA)} | 64'd1;
