@@ -169,7 +169,15 @@ The sign-off's drc note places no other marker at a junction inside a
 black box. One of its extra rule runs (``extra5.lyrdb``) does hold 261
 minimum-area markers (214 of M2.d, 37 of M3.d, 10 of M4.d) inside the
 three lanes, which the lane's own sign-off does not report. They are
-not at a pad and were not traced further.
+not at a pad. Three of them were looked up in the chip's checked layout
+(``drc/checked.gds`` of that run) and in the lane's GDS: each is a lane
+wire stub of 0.2 x 0.52 um whose via cells (``VIA_Via1_YY``,
+``VIA_Via2_YX``) complete it in the lane's GDS but do not stand beside it
+in the chip's checked layout, where the lane is a black box. The lane's own
+whole sign-off, which checks the lane with all its cells and the extra
+rules, reports no minimum-area marker. These markers are therefore taken as
+an effect of the black box, not as faults of the layout, and were not
+traced further.
 
 The remaining 313 markers follow from the kit's pad cells, whose strip is
 3 um long, against a recommended 7 um. Removing them would take a pad cell
