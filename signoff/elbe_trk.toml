@@ -9,6 +9,39 @@ synth = "build/synth/elbe_trk/elbe_trk.v"
 def = "build/pd/elbe_trk/6_final.def"
 gds = "build/pd/elbe_trk/6_final.gds"
 
+# Committed hand-off views, written again by make handoff-views before this run
+[[rebuilt]]
+committed = "handoff/trk_lane.lef"
+built = "build/handoff/trk_lane.lef"
+
+[[rebuilt]]
+committed = "handoff/trk_lane_slow_1p08V_125C.lib"
+built = "build/handoff/trk_lane_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "handoff/trk_lane_typ_1p20V_25C.lib"
+built = "build/handoff/trk_lane_typ_1p20V_25C.lib"
+
+[[rebuilt]]
+committed = "handoff/trk_lane_fast_1p32V_m40C.lib"
+built = "build/handoff/trk_lane_fast_1p32V_m40C.lib"
+
+[[rebuilt]]
+committed = "handoff/elbe_trk_func.sdc"
+built = "build/handoff/elbe_trk_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/elbe_trk_shift.sdc"
+built = "build/handoff/elbe_trk_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/elbe_trk_scan.txt"
+built = "build/handoff/elbe_trk_scan.txt"
+
+[[rebuilt]]
+committed = "handoff/elbe_trk_pads.csv"
+built = "build/handoff/elbe_trk_pads.csv"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/elbe_trk.sdc"]
@@ -93,7 +126,7 @@ reason = "chip reset pin and the sample-path reset bit, asserted at once and rel
 [[crossing]]
 scheme = "other"
 from = ["u_reset_core.stage_2"]
-reason = "synchronized core reset, which clears the SPI frame register and toggle; its release is not synchronized to spi_sclk, and a frame that ends at that moment is open"
+reason = "synchronized core reset, which clears the SPI frame register and toggle. Its release is not synchronized to spi_sclk but is safe, because the host starts no frame within 50 ns of rst_n rising and cuts short a frame that the reset interrupts (Elbe-TRK interface, section Resets)"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -112,3 +145,53 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched through the lanes after the floorplan"
+
+# Design review findings put back, each caught by the bench or a project check
+[[fault]]
+name = "load_path_register"
+patch = "tests/faults/load_path_register.patch"
+fails = "bench"
+
+[[fault]]
+name = "spi_frame_cs_reset"
+patch = "tests/faults/spi_frame_cs_reset.patch"
+fails = "bench"
+
+[[fault]]
+name = "sample_reset_keeps_slots"
+patch = "tests/faults/sample_reset_keeps_slots.patch"
+fails = "bench"
+
+[[fault]]
+name = "scan_ignores_track_valid"
+patch = "tests/faults/scan_ignores_track_valid.patch"
+fails = "bench"
+
+[[fault]]
+name = "late_track_not_advanced"
+patch = "tests/faults/late_track_not_advanced.patch"
+fails = "bench"
+
+[[fault]]
+name = "state_write_keeps_points"
+patch = "tests/faults/state_write_keeps_points.patch"
+fails = "bench"
+
+[[fault]]
+name = "state_write_in_flight"
+patch = "tests/faults/state_write_in_flight.patch"
+fails = "bench"
+
+[[fault]]
+name = "time_in_core_cycles"
+patch = "tests/faults/time_in_core_cycles.patch"
+fails = "bench"
+
+# Resynthesize and place the top from the patched RTL, keeping the lane's views
+[[fault]]
+name = "spi_reset_in_shift"
+patch = "tests/faults/spi_reset_in_shift.patch"
+build = "make -B synth-top && make build/pd/elbe_trk/2_place_global.odb -o build/pd/trk_lane/trk_lane.lef -o build/pd/trk_lane/trk_lane_slow_1p08V_125C.lib"
+command = "make scan-flush-top CHECK_TOP_DB=build/pd/elbe_trk/2_place_global.odb"
+says = "SCAN FAIL"
+needs = ["build/pd/elbe_trk/2_place_global.odb", "build/pd/trk_lane/6_final.odb", "build/pd/trk_lane/trk_lane_slow_1p08V_125C.lib"]

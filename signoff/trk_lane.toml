@@ -72,3 +72,31 @@ hold = { scan_en = 0, "sg13g2_slgcp_1/SCE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after the floorplan; the clock gates' test enables are scan_en"
+
+# Design review findings put back in the lane, each caught by the bench or the floorplan check
+[[fault]]
+name = "nco_rate_whole_lsb"
+patch = "tests/faults/nco_rate_whole_lsb.patch"
+fails = "bench"
+
+[[fault]]
+name = "gate_enable_from_ctrl"
+patch = "tests/faults/gate_enable_from_ctrl.patch"
+fails = "bench"
+
+# Resynthesize and place the lane from the patched sources
+[[fault]]
+name = "clock_gate_test_enable_low"
+patch = "tests/faults/clock_gate_test_enable_low.patch"
+build = "make -B build/pd/trk_lane/2_place_global.odb"
+command = "make check-floorplan"
+says = "FAIL  test enable of"
+needs = ["build/pd/elbe_trk/3_place.def", "build/pd/trk_lane/4_clock.def"]
+
+[[fault]]
+name = "scan_one_segment"
+patch = "tests/faults/scan_one_segment.patch"
+build = "make -B build/pd/trk_lane/2_place_global.odb"
+command = "make check-floorplan"
+says = "FAIL  chain 1 from scan_in[1]"
+needs = ["build/pd/elbe_trk/3_place.def", "build/pd/trk_lane/4_clock.def"]
