@@ -13,6 +13,12 @@ Testbench runs are named by their plusarg (``+test=basic``, for example).
 A section named in the fix column is one of the Elbe-TRK specification unless
 another document is named.
 
+A fault named in the last column is a patch in ``tests/faults/`` that puts
+the original failing case back into a copy of the project. The sign-off's
+faults check applies it and requires the named test to fail. A fault in
+scan or clock gating first resynthesizes and places the patched level in the
+copy, which takes seconds.
+
 Architecture review
 -------------------
 
@@ -37,6 +43,7 @@ Architecture review
        (``trk_predictor``), active in every run, and ``+test=load_bound``.
        Slow-corner slack of the load path after placement, inside the
        top's +0.237 ns worst slack at global route (first placement record).
+       Fault ``load_path_register`` in the chip's sign-off configuration.
    * - 2
      - Two 256x48 macros give 96 bits a track, but four 32-bit frequencies
        need 128 bits before any time is stored.
@@ -54,11 +61,12 @@ Architecture review
        to take the frame. The chip-select reset cleared the frame first in
        about one write in three, and its toggle posted a false frame.
      - serious
-     - ``spi_cs_n`` resets only the bit counter and shift register. The
-       frame register, its toggle and the MISO register are reset by the
-       chip reset alone (specification, Clocks and resets).
+     - ``spi_cs_n`` resets only the bit counter, the shift register and
+       the MISO output register. The frame register and its toggle are
+       reset by the chip reset alone (specification, Clocks and resets).
      - ``+test=reset_spi``, with ``spi_cs_n`` rising at the earliest allowed
-       time after every frame, over all core clock phases.
+       time after every frame, over all core clock phases. Fault
+       ``spi_frame_cs_reset`` in the chip's sign-off configuration.
    * - 4
      - The tester leaves ``spi_cs_n`` high in shift mode, which held the SPI
        registers in reset while they were clocked. Their chain segment
@@ -67,7 +75,8 @@ Architecture review
      - ``scan_mode`` holds every reset inactive, the SPI reset included
        (specification, Clocks and resets).
      - Scan shift simulation through every chain with ``spi_cs_n`` high
-       and the sample clock stopped (``make scan-flush``).
+       and the sample clock stopped (``make scan-flush``). Fault
+       ``spi_reset_in_shift`` in the chip's sign-off configuration.
    * - 5
      - The platform maps inferred clock gates to sg13g2_lgcp_1, which has no
        test enable. In shift, a register behind such a gate is clocked only
@@ -77,7 +86,8 @@ Architecture review
        enable on ``scan_en``, and no gate is inferred (specification, Test
        and clock gating).
      - CI floorplan and scan check, test enable of each clock gate on
-       ``scan_en`` (``scripts/check_floorplan.py``, exists).
+       ``scan_en`` (``scripts/check_floorplan.py``, exists). Fault
+       ``clock_gate_test_enable_low`` in the lane's sign-off configuration.
    * - 6
      - A sample-path reset with four lanes in bursts idled the lanes, but the
        scheduler still held them busy, so all later bursts counted as
@@ -88,7 +98,8 @@ Architecture review
        valid bits and the FLL's per-lane state, and blocks slot starts while
        it is set (specification, Clocks and resets).
      - ``+test=reset_sample``, with the reset in mid-burst and in each cycle
-       of a load, then a burst in the first cycle after it.
+       of a load, then a burst in the first cycle after it. Fault
+       ``sample_reset_keeps_slots`` in the chip's sign-off configuration.
    * - 7
      - After reset the SRAMs hold random data, and the first table scan
        committed random tracks. A track in flight still read as due until
@@ -100,7 +111,8 @@ Architecture review
        (specification, Track table and ownership).
      - Four-state simulation after reset (``make xcheck``).
        ``+test=contention`` and ``+test=in_flight``, with a track due again
-       while in flight and all lanes busy.
+       while in flight and all lanes busy. Fault
+       ``scan_ignores_track_valid`` in the chip's sign-off configuration.
    * - 8
      - One LSB of the 32-bit frequency word is 0.0186 Hz. A rate added to
        it steps by 1.49 MHz/s against at most 390 Hz/s in a low orbit. Every
@@ -109,7 +121,8 @@ Architecture review
      - The frequency carries 28 fraction bits below the NCO word, which
        gives 0.0056 Hz/s a rate step (specification, Number formats).
      - Model, and ``+test=basic`` with a 390 Hz/s ramp checked against the
-       model's frequency at burst end.
+       model's frequency at burst end. Fault ``nco_rate_whole_lsb`` in the
+       lane's sign-off configuration.
    * - 9
      - Outside a 150 um centre strip the lanes and SRAMs block every
        vertical layer. Its Metal2 and Metal4 gave 624 tracks for about 520
@@ -139,7 +152,8 @@ Architecture review
      - Each lane holds four segments and chain *k* passes through segment
        *k* of every lane (specification, Test and clock gating).
      - CI scan check of chain lengths at the chosen lane count
-       (``scripts/check_floorplan.py``, exists).
+       (``scripts/check_floorplan.py``, exists). Fault
+       ``scan_one_segment`` in the lane's sign-off configuration.
    * - 12
      - The top's TopMetal1 straps over the whole core landed on the lanes'
        TopMetal1 supply pins, a short or a spacing error wherever the
@@ -156,7 +170,8 @@ Architecture review
      - The scheduler's ``clk_en`` alone drives the gate (specification, Test
        and clock gating).
      - Back-to-back bursts on one lane in ``+test=workload`` and
-       ``+test=load_bound``.
+       ``+test=load_bound``. Fault ``gate_enable_from_ctrl`` in the lane's
+       sign-off configuration.
    * - 14
      - The kit has SRAM Liberty at 1.32 V and -55 C, none at -40 C.
      - minor
@@ -196,7 +211,8 @@ track commands and the number formats.
        one interval, at each visit until it is due again (specification,
        Scheduler).
      - ``+test=contention`` and ``+test=reset_sample``, each with the track
-       running again at its next interval.
+       running again at its next interval. Fault ``late_track_not_advanced``
+       in the chip's sign-off configuration.
    * - 2
      - A scan read taken just before a write-back saw the old next time and
        a free lane, and started the same burst a second time.
@@ -209,7 +225,10 @@ track commands and the number formats.
        which a short random run rarely hits. ``+test=in_flight`` holds a
        track in flight with lanes free, but no run times a burst end to the
        scan's read of the same track, so that window rests on the
-       assertion alone.
+       assertion alone. With only the second check removed
+       (``tests/faults/single_in_flight_check.patch``) every bench run
+       passes, so this finding has no fault in the sign-off configuration
+       (Chip testbench, section Review findings).
    * - 3
      - A reassigned track kept the points count and history of its former
        use, and its first rate fits mixed in points that were not its own.
@@ -217,7 +236,8 @@ track commands and the number formats.
      - A host state write forces ``points`` to 0, and the host's rate is kept
        until the track has two new measured points (Elbe-TRK
        interface, Registers).
-     - ``+test=reassign`` and the model test.
+     - ``+test=reassign`` and the model test. Fault
+       ``state_write_keeps_points`` in the chip's sign-off configuration.
    * - 4
      - The write-back of a burst still in flight overwrote the state that the
        host had just written for a reassigned track.
@@ -226,7 +246,8 @@ track commands and the number formats.
        ``TRACK_STAT`` shows whether the track is in flight, and a state write
        to a track in flight is refused with ``IRQ_STATUS[4]`` (Elbe-TRK
        interface, Registers).
-     - ``+test=reassign``.
+     - ``+test=reassign``. Fault ``state_write_in_flight`` in the chip's
+       sign-off configuration.
    * - 5
      - One stored rate was applied both to elapsed time in 133 MHz core
        cycles and to 80 MHz samples in the NCO, so predictions were wrong by
@@ -234,4 +255,5 @@ track commands and the number formats.
      - serious
      - Every time in the track table counts samples, the unit the NCO steps
        on (specification, Number formats).
-     - Model test of the rate LSB and ``+test=basic``.
+     - Model test of the rate LSB and ``+test=basic``. Fault
+       ``time_in_core_cycles`` in the chip's sign-off configuration.
