@@ -23,6 +23,11 @@ set_dont_use {sg13g2_IOPad*}
 # and so shows these paths later than sign-off does.
 set tester_inputs [delete_from_list [all_inputs] [get_ports {clk samp_clk spi_sclk scan_en scan_mode}]]
 set_input_delay -clock scan_clk -min -0.5 $tester_inputs
+
+# Keep the sample bus at its sign-off delay of 0 ns. Functional mode inherits
+# these cells, and at -0.5 ns they took 4 ns of the bus's setup budget, while
+# this session's view of the bus agreed with sign-off within 0.05 ns.
+set_input_delay -clock scan_clk -min 0.0 [get_ports {samp_i[*] samp_q[*] samp_ovf}]
 estimate_parasitics -placement
 report_worst_slack -min -digits 3
 set before [dict create]

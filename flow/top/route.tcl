@@ -50,9 +50,7 @@ estimate_parasitics -global_routing
 report_stage_timing $results 5_1_global_route
 report_worst_slack -min -digits 3
 
-# Repair on the global routes and route the changed nets again. The sample
-# bus misses hold at the slow corner here, because its capture registers sit
-# behind the clock mux and a longer tree than the pads give the data.
+# Repair on the global routes and route the changed nets again
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.1
