@@ -5,6 +5,7 @@
 HANDOFF ?= build/handoff
 PAD_LIST ?= build/pads/elbe_trk_pads.csv
 BONDING_DIAGRAM ?= build/pads/bonding_diagram.png
+BOND_WIRES ?= build/pads/bond_wires.csv
 HANDOFF_MODES := func:constraints/elbe_trk.sdc shift:constraints/elbe_trk_shift.sdc
 
 # Each view of the first stage and the make target that made it
@@ -12,12 +13,13 @@ HANDOFF_VIEWS := elbe_trk.gds:gds-top elbe_trk.v:route-top \
   elbe_trk_func.sdc:handoff-views elbe_trk_shift.sdc:handoff-views \
   trk_lane.gds:gds-lane trk_lane.v:final-lane trk_lane.lef:abstract-lane \
   $(foreach corner,$(CORNERS),trk_lane_$(corner).lib:abstract-lane) \
-  elbe_trk_scan.txt:handoff-views elbe_trk_pads.csv:pad-list elbe_trk_bonding_diagram.png:bonding-diagram
+  elbe_trk_scan.txt:handoff-views elbe_trk_pads.csv:pad-list elbe_trk_bonding_diagram.png:bonding-diagram \
+  elbe_trk_bond_wires.csv:bonding-diagram
 HANDOFF_FILES := $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF)/$(firstword $(subst :, ,$(view))))
 
 # The small views that are committed under handoff/
 HANDOFF_COMMITTED := trk_lane.lef $(foreach corner,$(CORNERS),trk_lane_$(corner).lib) \
-  elbe_trk_func.sdc elbe_trk_shift.sdc elbe_trk_scan.txt elbe_trk_pads.csv MANIFEST
+  elbe_trk_func.sdc elbe_trk_shift.sdc elbe_trk_scan.txt elbe_trk_pads.csv elbe_trk_bond_wires.csv MANIFEST
 
 # Copy a view with a note of its origin in place of the writer's stamp:
 # $(call noted_copy,SOURCE,TARGET,ORIGIN,COMMENT_START,COMMENT_END)
@@ -79,6 +81,10 @@ $(HANDOFF)/elbe_trk_pads.csv: pad-list
 $(HANDOFF)/elbe_trk_bonding_diagram.png: bonding-diagram
 	mkdir -p $(HANDOFF)
 	cp $(BONDING_DIAGRAM) $@
+
+$(HANDOFF)/elbe_trk_bond_wires.csv: bonding-diagram
+	mkdir -p $(HANDOFF)
+	cp $(BOND_WIRES) $@
 
 # Manifest of the first stage
 $(HANDOFF)/MANIFEST: $(HANDOFF_FILES) scripts/manifest.py
