@@ -18,6 +18,7 @@ source $flow_dir/common/kit.tcl
 source $flow_dir/common/checks.tcl
 source $flow_dir/common/timing.tcl
 source $flow_dir/top/corners.tcl
+source $flow_dir/top/finish.tcl
 set results $::env(RESULTS)
 set lane_views $::env(LANE_VIEWS)
 set_thread_count $::env(ROUTE_THREADS)
@@ -114,29 +115,6 @@ foreach net $touched {
 puts "nets routed again: [llength $touched]"
 global_route -end_incremental
 
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-filler_placement $fill_cells
-global_connect
-check_legal
-detailed_route -output_drc $results/reports/6_eco.drc -droute_end_iter 64 -verbose 1
-set antenna_faults [check_antennas -report_file $results/reports/6_eco.antenna.rpt]
-global_connect
-check_supplies {VDD VSS}
-if {[file size $results/reports/6_eco.drc] > 0 || $antenna_faults > 0} {
-  fail "the ECO left router violations ($results/reports/6_eco.drc) or $antenna_faults antenna faults"
-}
-
-# Write the final views before extraction, which drops the router's patches
-write_db $results/6_final.odb
-write_def $results/6_final.def
-write_verilog $results/6_final.v
-write_sdc $results/6_final.sdc
-
-# Report the final chip from extracted wires
-set rules $platform_dir/rcx_patterns.rules
-extract_parasitics -ext_model_file $rules
-write_spef $results/6_final.spef
-read_spef $results/6_final.spef
-report_stage_timing $results 6_final
-tee -quiet -file $results/reports/6_final.hold_fast.rpt {report_checks -path_delay min -scenes fast -group_path_count 20 -digits 3}
-report_worst_slack -min -digits 3
+route_with_fill $results 6_eco
+write_routed_views $results 6_final
+report_extracted $results 6_final

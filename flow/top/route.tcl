@@ -5,6 +5,7 @@ source $flow_dir/common/kit.tcl
 source $flow_dir/common/checks.tcl
 source $flow_dir/common/timing.tcl
 source $flow_dir/top/corners.tcl
+source $flow_dir/top/finish.tcl
 set results $::env(RESULTS)
 set lane_views $::env(LANE_VIEWS)
 set_thread_count $::env(ROUTE_THREADS)
@@ -107,31 +108,9 @@ repair_timing -hold -hold_margin 0.1
 unset_path_exceptions -setup -from $asynchronous_inputs
 detailed_placement
 global_route -end_incremental
-filler_placement $fill_cells
-global_connect
-check_legal
-detailed_route -output_drc $results/reports/6_route.drc -droute_end_iter 64 -verbose 1
-set antenna_faults [check_antennas -report_file $results/reports/6_route.antenna.rpt]
-global_connect
-check_supplies {VDD VSS}
+route_with_fill $results 6_route
 
-# Stop on router violations or antenna faults left over
-if {[file size $results/reports/6_route.drc] > 0 || $antenna_faults > 0} {
-  fail "routing left violations ($results/reports/6_route.drc) or $antenna_faults antenna faults"
-}
-
-# Write the routed views before extraction, which drops the router's patches.
-# The ECO stage (eco.tcl) makes the final views from these.
-write_db $results/6_route.odb
-write_def $results/6_route.def
-write_verilog $results/6_route.v
-write_sdc $results/6_route.sdc
-
-# Report the final chip from extracted wires
-extract_parasitics -ext_model_file $rules
-write_spef $results/6_route.spef
-read_spef $results/6_route.spef
-report_clock_skew -digits 3
-report_stage_timing $results 6_route
-tee -quiet -file $results/reports/6_route.hold_fast.rpt {report_checks -path_delay min -scenes fast -group_path_count 20 -digits 3}
-report_worst_slack -min -digits 3
+# Write the routed views and report them. The ECO stage (eco.tcl) makes the
+# final views from these.
+write_routed_views $results 6_route
+report_extracted $results 6_route
