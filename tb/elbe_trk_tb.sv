@@ -2294,6 +2294,106 @@ module elbe_trk_tb;
     reg_write(ADDR_IRQ_STATUS, 32'h1F);
   endtask
 
+  // Burst ends of one track at every phase of the scan's read of that track.
+  // A read issued just before a write-back and evaluated after the slot is
+  // freed sees the old next time, which shows as a missed burst or a second
+  // start. The interval is chosen so that the write-backs leave no gap of 1.5
+  // cycles or more in the 256-cycle scan. Avoid a step of less than one cycle
+  // a burst, because without the read check a scan read that meets a
+  // write-back stalls the scan by one cycle, and the phase then locks just
+  // short of the window.
+  task automatic burst_end_meets_scan();
+    track_state_t state;
+    record_t      record;
+    int           track;
+    int           interval;
+    int           spacing;
+    int           bursts;
+    int           first;
+    int           missed;
+    bit           found;
+
+    // Pick the shortest interval whose burst ends fill the scan
+    bursts = 300;
+    found = 1'b0;
+    for (interval = 128; interval <= 400 && !found; interval++) begin
+      bit  filled[512];
+      real cycles;
+      real phase;
+      cycles = 16.0 * interval * 12.5 / clk_period;
+      foreach (filled[i])
+        filled[i] = 1'b0;
+      for (int k = 0; k < bursts; k++) begin
+        phase = k * cycles;
+        phase = phase - 256.0 * $floor(phase / 256.0);
+        filled[int'($floor(2.0 * phase)) % 512] = 1'b1;
+      end
+      found = 1'b1;
+      foreach (filled[i])
+        if (!filled[i] && !filled[(i + 1) % 512])
+          found = 1'b0;
+    end
+    interval--;
+    if (!found)
+      fail("in_flight: no interval up to 400 spreads the burst ends over the scan");
+    spacing = 16 * interval;
+    say($sformatf("in_flight: %0d burst ends %0d samples apart, spread over the scan of their track",
+                  bursts, spacing));
+
+    // Clear the tracks left valid by the earlier parts
+    for (int i = 0; i < n_lanes; i++) begin
+      track_command(20 + i, CMD_CLEAR);
+      for (int round = 0; round < 3; round++)
+        track_command(30 + 7 * i + round, CMD_CLEAR);
+    end
+    track_command(201, CMD_CLEAR);
+
+    set_config(768, 128, 0, 0, random_sync_word(), rand_range(0, 400), shadow[ADDR_FLL_CFG]);
+    reg_write(ADDR_MISSED, 32'd0);
+    reg_write(ADDR_IRQ_STATUS, 32'h1F);
+    track = 120;
+    first = start_after_frames(9, 600);
+    state = quiet_state(32'(first), 24'(interval));
+    write_track(track, state, 1'b1);
+    expected = {};
+    for (int k = 0; k <= bursts; k++) begin
+      record = predict_burst(track, 32'(first + k * spacing), state, 1'b0, 16'd0, 32'd0);
+      if (k == bursts)
+        record.w3[19] = 1'b1;
+      queue_expected(record, 0);
+    end
+
+    // Drain the records as the bursts run
+    records_read = 0;
+    records_matched = 0;
+    record_errors = 0;
+    for (int k = 0; k < bursts; k++) begin
+      wait_sample(first + k * spacing + 1000);
+      if (k % 64 == 63) begin
+        int popped;
+        drain(popped);
+        say($sformatf("in_flight: %0d of %0d bursts ended, %0d records matched", k + 1, bursts,
+                      records_matched));
+      end
+    end
+
+    // Cancel the burst after the last
+    wait_sample(first + bursts * spacing + 200);
+    track_command(track, CMD_CLEAR);
+    wait_sample(first + bursts * spacing + 1000);
+    begin
+      int popped;
+      drain(popped);
+    end
+    check_all_seen("in_flight burst ends");
+    read_missed(missed);
+    say($sformatf("in_flight: MISSED %0d after the burst ends", missed));
+    if (missed != 0)
+      note_error($sformatf("in_flight: MISSED %0d, a scan read taken before a write-back was evaluated as late",
+                           missed));
+    expect_idle_lanes("in_flight burst ends");
+  endtask
+
   task automatic run_in_flight();
     track_state_t state;
     track_state_t cancelled_state;
@@ -2409,6 +2509,7 @@ module elbe_trk_tb;
     end
     expect_idle_lanes("in_flight end");
     command_meets_scan();
+    burst_end_meets_scan();
   endtask
 
   // Sample FIFO overflow while clk is held, and the overrange count
