@@ -42,6 +42,14 @@ built = "build/handoff/elbe_trk_scan.txt"
 committed = "handoff/elbe_trk_pads.csv"
 built = "build/handoff/elbe_trk_pads.csv"
 
+[[rebuilt]]
+committed = "handoff/elbe_trk_bond_wires.csv"
+built = "build/handoff/elbe_trk_bond_wires.csv"
+
+[[rebuilt]]
+committed = "handoff/MANIFEST"
+built = "build/handoff/MANIFEST"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/elbe_trk.sdc"]
@@ -185,6 +193,16 @@ fails = "bench"
 [[fault]]
 name = "time_in_core_cycles"
 patch = "tests/faults/time_in_core_cycles.patch"
+fails = "bench"
+
+[[fault]]
+name = "scan_reads_in_flight"
+patch = "tests/faults/scan_reads_in_flight.patch"
+fails = "bench"
+
+[[fault]]
+name = "history_offsets_not_moved"
+patch = "tests/faults/history_offsets_not_moved.patch"
 fails = "bench"
 
 # Resynthesize and place the top from the patched RTL, keeping the lane's views
