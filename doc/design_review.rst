@@ -54,7 +54,10 @@ Architecture review
      - Model fit against full-precision arithmetic, saturated offsets
        included (``model/test_model.py``). ``+test=basic`` with uneven burst
        spacing. A saturated offset needs more than 1.68 s between bursts,
-       which no bench run reaches, so only the model covers it.
+       which no bench run reaches, so only the model covers it. Fault
+       ``history_offsets_not_moved``, caught by ``+test=basic``,
+       ``+test=reassign`` and ``+test=workload``, in the chip's sign-off
+       configuration.
    * - 3
      - A write ends on an SCLK edge and ``spi_cs_n`` may rise 20 ns later,
        while the core needs up to 22.6 ns (30 ns with a late synchronizer)
@@ -221,14 +224,13 @@ track commands and the number formats.
        the data is evaluated (specification, Scheduler).
      - RTL assertion that no slot start names a track in flight
        (``trk_scheduler``), active in every run and seen to fire with the
-       in-flight checks removed. The window is one scan position in 256,
-       which a short random run rarely hits. ``+test=in_flight`` holds a
-       track in flight with lanes free, but no run times a burst end to the
-       scan's read of the same track, so that window rests on the
-       assertion alone. With only the second check removed
-       (``tests/faults/single_in_flight_check.patch``) every bench run
-       passes, so this finding has no fault in the sign-off configuration
-       (Chip testbench, section Review findings).
+       in-flight checks removed. ``+test=in_flight`` spreads 300 burst ends
+       of one track over the scan's read of that track, with lanes free.
+       Fault ``scan_reads_in_flight``, caught by ``+test=in_flight`` and by
+       the busy lanes of ``+test=workload`` and ``+test=fifo_full``, in the
+       chip's sign-off configuration. The check at evaluation alone cannot
+       be removed visibly while the read check is in place (Chip testbench,
+       section Review findings).
    * - 3
      - A reassigned track kept the points count and history of its former
        use, and its first rate fits mixed in points that were not its own.
