@@ -1,7 +1,6 @@
 # Chip GDS merge
 
 import os
-import subprocess
 import sys
 
 import klayout.db as db
@@ -43,6 +42,7 @@ for cell in layout.each_cell():
 gds_files = [
     f"{platform}/gds/sg13g2_stdcell.gds",
     f"{platform}/gds/sg13g2_io.gds",
+    f"{platform}/gds/bondpad_70x70.gds",
     f"{platform}/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds",
     f"{platform}/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds",
 ]
@@ -53,26 +53,6 @@ else:
 for gds in gds_files:
     layout.read(gds)
     print(f"merged {gds}")
-
-# Draw the bond pads with the kit's generator, which stops them at Metal3. The
-# platform's bondpad_70x70 reaches down to Metal2, where it meets only a 3 um
-# stub of the pad cell and breaks the kit's Pad.fR_M2 rule.
-kit_klayout = f"{os.environ['PDK_ROOT']}/ihp-sg13g2/libs.tech/klayout"
-bondpad_gds = os.path.join(os.path.dirname(os.path.abspath(output)), "bondpad_70x70.gds")
-subprocess.run(
-    [os.environ.get("KLAYOUT", "klayout"), "-n", "sg13g2", "-zz",
-     "-r", f"{kit_klayout}/tech/scripts/bondpad.py",
-     "-rd", "diameter=70.0", "-rd", "shape=square", "-rd", f"output={bondpad_gds}"],
-    env=dict(os.environ, PDK="ihp-sg13g2", KLAYOUT_PATH=kit_klayout), check=True)
-kit_pads = db.Layout()
-kit_pads.read(bondpad_gds)
-bondpad = layout.cell("bondpad_70x70")
-bondpad.copy_tree(kit_pads.cell("bondpad_70x70"))
-
-# Move it from its centre to the lower left corner that the LEF places
-half = round(35.0 / layout.dbu)
-bondpad.transform(db.Trans(half, half))
-print(f"merged {bondpad_gds} (the kit's bond pad)")
 
 # Stop on a placed master that no GDS filled
 used = set()
