@@ -40,17 +40,19 @@ outer edge of the pad row 140 um inside the die edge.
 
 The bond pads are placed as the kit places them, at (5, -70) um in the frame
 of their pad cell, where they meet the 70 x 3 um ``pad`` strip that every
-kit pad cell carries on Metal2 to TopMetal2 along its outer edge. The GDS is
-streamed with the kit's own 70 um square bond pad, whose lowest metal is
-Metal3. The flow platform's ``bondpad_70x70`` also covers Metal2, and with it
-the chip showed 434 more markers of the kit's recommended rule Pad.fR_M2.
-Because the strip is only 3 um long, the kit's deck still reports 313
-markers of Pad.fR_M3 to Pad.fR_TM2 at these junctions (56 on each of Metal3,
-Metal4, Metal5 and TopMetal1, and 89 on TopMetal2). These come with the
-kit's pad cells placed as the kit documents them, and Pad.fR, a 7 um exit
-length, is a recommended rule, not a mandatory one (SG13G2 Layout Rules,
-sections 4.1 and 6.9). The pad junction run record gives the evidence and
-the counts.
+kit pad cell carries on Metal2 to TopMetal2 along its outer edge. Because
+the strip is only 3 um long, the kit's deck reports 313 markers of its
+recommended rule Pad.fR_M3 to Pad.fR_TM2 at these junctions (56 on each of
+Metal3, Metal4, Metal5 and TopMetal1, and 89 on TopMetal2). These come with
+the kit's pad cells placed as the kit documents them. The GDS is streamed
+with the flow platform's ``bondpad_70x70``, which also covers Metal2 and adds
+434 markers of Pad.fR_M2. The kit's own bond pad generator draws no Metal2,
+but with it the chip's sign-off judged the 313 markers and found the bond
+pad's LEF pin without Metal2, so the platform's cell stays. Pad.fR, a 7 um
+exit length, is a recommended rule, not a mandatory one (SG13G2 Layout Rules,
+sections 4.1 and 6.9). The sign-off leaves these 747 markers unjudged inside
+its black boxes. The pad junction run record gives the evidence and the
+counts.
 
 The RTL places each pad through a wrapper (``trk_pad_in``, ``trk_pad_out``
 or ``trk_pad_supply``) whose kit cell is named ``u_cell``. The wrapper
@@ -271,8 +273,10 @@ Sample bus
 ~~~~~~~~~~
 
 ``samp_i``, ``samp_q`` and ``samp_ovf`` arrive 1.0 to 5.0 ns after the
-rising edge of ``samp_clk`` at its pin, in a 12.5 ns period. Each capture
-register is placed within 50 um of its pad. The ``samp_clk`` tree spans the
+rising edge of ``samp_clk`` at its pin, in a 12.5 ns period. The budget
+below assumes each capture register within 50 um of its pad. The placer put
+them at the core's west edge, 45 to 838 um from their pads, which the flat
+slack at the end of this document includes. The ``samp_clk`` tree spans the
 west pad row.
 
 =============================  ===========  ==========  ==========
@@ -293,6 +297,18 @@ Hold sets the limit here, not setup. The clock tree insertion from the
 ``samp_clk`` pad to any capture register must stay below 0.97 ns at the fast
 corner and 1.05 ns at the slow corner. Beyond that, repair must add delay on
 the data side, which the 6.8 ns of setup slack can absorb.
+
+In the routed chip the hold delay on the sample bus is set by scan shift
+mode, not by this budget. In shift mode the capture registers are clocked
+from the ``clk`` pad through the core tree and ``u_samp_clock_mux``, balanced
+with every other scan flip-flop, so their insertion is 1.15 ns at the fast
+corner and 2.64 ns at the slow corner. The sample pins are tester inputs
+then, with a minimum input delay of 0 ns, and reach their registers in about
+0.3 ns. The shift hold repair therefore puts four to five delay cells on
+every bit, and functional mode keeps them. That is why the bus keeps 1.56 ns
+of hold at the fast corner where 0.66 ns was planned, and 3.91 ns of its
+planned 6.82 ns of setup (the sample bus hold run record gives the figures
+and the variants tried).
 
 Note that the input pad is far slower for a falling input than for a rising
 one (0.76 ns against 0.12 ns at the slow corner). The setup figure uses the

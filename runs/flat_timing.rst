@@ -88,3 +88,27 @@ Other checks
   ``make checks``): no marker in its 31 antenna rules on the final GDS of
   the chip, the one of the fourth whole sign-off (23 minutes), as on the
   GDS before the ECO and the second fill.
+
+After the sample-bus change
+---------------------------
+
+``make checks`` on the chip rebuilt with the shorter sample-bus repair, with
+the parasitics of its fifth whole sign-off run: 8 passed, 0 failed.
+
+=================================  ==================  ==================
+figure                             before              after
+=================================  ==================  ==================
+func slow: setup / hold            +0.104 / +0.366     +0.177 / +0.382
+func fast: setup / hold            +4.495 / +0.108     +4.450 / +0.120
+shift slow: setup / hold           +20.815 / +0.291    +20.797 / +0.306
+shift fast: setup / hold           +26.022 / +0.089    +26.030 / +0.069
+sample bus setup, func slow        2.323               3.910
+scan_en hold, shift fast           0.160               0.182
+core clock skew, all levels        0.607 ns            0.655 ns (8.7%)
+utilization                        55.7%               55.9%
+IR drop, both levels (VDD / VSS)   0.38% / 0.48%       0.38% / 0.48%
+worst current density              37% of the limit    37% of the limit
+=================================  ==================  ==================
+
+All 46 interface rows are met at both corners (doc/interface_timing.rst).
+

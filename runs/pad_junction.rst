@@ -5,9 +5,11 @@ The chip's sign-off treats the pad cells and bond pads as black boxes and
 leaves 747 markers of the kit's rules Pad.fR_M2 to Pad.fR_TM2 unjudged at
 the edge where each bond pad meets its pad cell. This record finds their
 cause. 434 of them (every Pad.fR_M2 marker) come from the bond pad cell
-that the chip's GDS was streamed with, and the stream now draws the kit's
-own bond pad instead. The other 313 come with the kit's pad cells placed as
-the kit places them.
+that the chip's GDS is streamed with, the flow platform's
+``bondpad_70x70``. The other 313 come with the kit's pad cells placed as
+the kit places them. A stream with the kit's own bond pad removed the 434,
+but the chip's whole sign-off then failed, so the platform's bond pad was
+put back (section Sign-off with the kit's bond pad).
 
 The rule
 --------
@@ -115,13 +117,13 @@ count. It was seen to fail on a pad cell name that the kit does not have
 given a relative report path. The deck exited 0 after an error and wrote
 no report, and the script stopped on ``no report``.
 
-Fix
----
+Trial fix
+---------
 
-``flow/top/stream.py`` no longer reads the platform's
+A version of ``flow/top/stream.py`` no longer read the platform's
 ``bondpad_70x70.gds``. It runs the kit's bond pad generator into the
-output's folder, copies that cell into ``bondpad_70x70`` and moves it by
-(35, 35) um to the LEF's origin. The placement is unchanged.
+output's folder, copied that cell into ``bondpad_70x70`` and moved it by
+(35, 35) um to the LEF's origin. The placement was unchanged.
 
 The chip was streamed again from the signed-off routed DEF into
 ``build/padjunction/stream/6_merged.gds`` with the environment of the
@@ -183,3 +185,26 @@ The remaining 313 markers follow from the kit's pad cells, whose strip is
 3 um long, against a recommended 7 um. Removing them would take a pad cell
 with a longer strip on Metal3 to TopMetal2, or metal of the chip's own
 drawn over the pad cell, and was not attempted.
+
+Sign-off with the kit's bond pad
+--------------------------------
+
+The chip's fifth whole sign-off run (``signoff run signoff/elbe_trk.toml -j 8
+--record``) streamed with the kit's bond pad. Everything but drc and lvs
+passed. With its GDS no longer the platform's, the bond pad is no longer
+one of the kit's black boxes, so the 313 markers at the junctions were
+judged, and lvs compared the cell with its LEF::
+
+  FAIL  lvs   24 of 26 items passed
+        gds/macros: 1 macros differ from their own GDS files: bondpad_70x70
+        macro/bondpad_70x70: 1 faults at the macro's edge: the LEF pin pad has no Metal2 under it
+  FAIL  drc   3 of 8 items passed
+        rule/Pad.fR_M3: 56, Pad.fR_M4: 56, Pad.fR_M5: 56, Pad.fR_TM1: 56, Pad.fR_TM2: 89
+
+The platform's bond pad was streamed again (the kit's deck then leaves the
+747 markers unjudged, as before). Removing the Metal2 markers for good needs
+a bond pad view of the project's own, LEF and GDS without Metal2, and a 7 um
+exit on Metal3 to TopMetal2 at each junction, which the kit's pad cells do
+not give. Neither was attempted, so the 747 recommended-rule markers stay
+in the GDS and are listed among the known weaknesses.
+

@@ -235,3 +235,23 @@ What was not run
 
 Everything in this record was judged later by the whole sign-off of the
 chip (runs/signoff_top.rst).
+
+Rebuild with the shorter sample-bus repair
+------------------------------------------
+
+The shift hold repair now times the sample bus at its sign-off input delay
+of 0 ns (runs/sample_bus_hold.rst), so the chip was rebuilt from its clock
+stage (``make route-top``, 50 s, then ``make gds-top``). The shift session
+kept 107 delay cells in place of 136. Detailed routing and the ECO's routing
+ended with no violation and no antenna fault::
+
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO ANT-0002] Found 0 net violations.
+  shift hold cells kept: 107
+
+The end of the routing and ECO stages (fill cells, detailed route, views,
+extracted report) was then moved into one shared script,
+``flow/top/finish.tcl``. Routing again with it gave a routed DEF, netlist,
+SDC and SPEF byte for byte equal to those before the move, so the GDS was
+not rebuilt for it.
+

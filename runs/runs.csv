@@ -21,3 +21,7 @@ flat_timing,flat timing all levels (sign-off parasitics),0.104,0,0.089,,,1107266
 signoff_top4,sign-off,0.105,0,0.088,,0,553628,36025
 rebuild_lane,sign-off (clean checkout),1.028,0,0.050,,0,184546,9169
 rebuild_top,sign-off (clean checkout),0.105,0,0.088,,0,553628,36025
+route_top_samplebus,ECO routed extracted (router),-1.756,-3.770,0.148,0,0,556861,
+signoff_top5,sign-off (kit bond pad; drc and lvs failed),0.178,0,0.069,,313,556861,
+signoff_lane5,sign-off,1.028,0,0.050,,0,184546,9169
+flat_timing_5,flat timing all levels (sign-off parasitics),0.177,0,0.069,,,,

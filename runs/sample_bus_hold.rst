@@ -181,3 +181,28 @@ No prototype was routed or signed off. The route stage's repairs, which time
 functional mode only, were not repeated on the prototypes. The functional
 clock path through the die centre was not changed, because the shift repair
 sets the cell count whatever the functional insertion is.
+
+Result on the routed chip
+-------------------------
+
+The change was adopted: ``flow/top/clock_shift.tcl`` now times the sample
+bus at 0 ns, and the chip was rebuilt from its clock stage to GDS. The shift
+repair kept 107 cells (136 before), as the prototype predicted. Flat timing
+with the sign-off's parasitics (``make checks`` after the chip's fifth whole
+sign-off run) gives, for the sample bus:
+
+===========================  ===========  ===========  ==========
+item (ns)                    budget       before       after
+===========================  ===========  ===========  ==========
+func setup, slow corner      6.82         2.323        3.910
+func hold, fast corner       0.66         2.073        1.560
+func hold, slow corner       0.40         3.672        2.455
+shift hold, fast corner                   0.753        0.245
+shift hold, slow corner                   1.940        0.730
+===========================  ===========  ===========  ==========
+
+The chip's worst setup slack moved from +0.105 to +0.178 ns and its worst
+hold slack from +0.088 to +0.069 ns (shift mode, fast corner, a path from
+the SPI frame register into the register file), both in the whole sign-off.
+The remaining four to five cells a bit stay, for the reason given above.
+

@@ -125,3 +125,42 @@ on 20,000 random cycles rather than a proof.
 
 The stricter antenna deck (``make antenna-strict``) found no marker on
 this GDS (runs/flat_timing.rst).
+
+Fifth whole run
+---------------
+
+The fifth run (``signoff run signoff/elbe_trk.toml -j 8 --record``, 29 min)
+judged the chip rebuilt from its clock stage with the shorter sample-bus
+repair (runs/sample_bus_hold.rst), streamed with the kit's own bond pad
+(runs/pad_junction.rst), with the new faults, the committed hand-off views
+and the outline goal. Its verdict was SIGNOFF FAIL on drc and lvs alone,
+both from the bond pad::
+
+  PASS  rebuilt      10 of 10 items passed
+  PASS  faults       11 of 11 items passed
+  PASS  goals        5 of 5 items passed
+  FAIL  lvs          24 of 26 items passed
+  FAIL  drc          3 of 8 items passed
+  SIGNOFF FAIL elbe_trk (not signed off): 30 passed; failed: drc, lvs
+
+The failing items were the 313 Pad.fR markers at the bond pad junctions,
+judged once the bond pad was no longer the kit's black box, and the bond
+pad's LEF pin, which declares Metal2 where the kit's generated cell has
+none. The platform's bond pad was streamed again. The other figures of the
+run were recorded in runs/signoff.csv and stand for the routed layout,
+which did not change:
+
+==================================  ================  ================
+figure                              fourth run        fifth run
+==================================  ================  ================
+setup slack, func, slow             +0.105 ns         +0.178 ns
+hold slack, shift, fast             +0.088 ns         +0.069 ns
+power                               44.79 mW          44.79 mW
+cell area                           553,628 um2       556,861 um2
+wire length                         3.071 m           3.068 m
+die area (goal at most 6,148,813)   6,148,812.9 um2   6,148,812.9 um2
+==================================  ================  ================
+
+The worst hold path is now in shift mode from the SPI frame register into
+the register file (runs/worst_paths.rst).
+
