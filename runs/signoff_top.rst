@@ -164,3 +164,27 @@ die area (goal at most 6,148,813)   6,148,812.9 um2   6,148,812.9 um2
 The worst hold path is now in shift mode from the SPI frame register into
 the register file (runs/worst_paths.rst).
 
+
+Sixth whole run
+---------------
+
+The sixth run (``signoff run signoff/elbe_trk.toml -j 8 --record``, 34 min
+at 8 threads) judged the final GDS of commit ``1af5e80``: the routed layout
+of the fifth run, streamed with the platform's bond pad again
+(``6_final.gds``, SHA-256 ``f275f482...``, the file that the hand-off
+manifest names). Its verdict::
+
+  PASS  rebuilt      10 of 10 items passed
+  PASS  lvs          26 of 26 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  goals        5 of 5 items passed
+  PASS  faults       11 of 11 items passed
+  SIGNOFF PASS elbe_trk: 32 passed; not applicable: frozen, record
+
+Among the goals, ``die_area_um2`` is 6.1488e+06 against at most 6.1488e+06
+(6,148,812.9 um2 against 6,148,813). The figures that the run recorded are
+those of the fifth run, so runs/signoff.csv did not change: setup slack
++0.178 ns (func, slow), hold slack +0.069 ns (shift, fast), 44.79 mW,
+556,861 um2 of cells and 3.068 m of wire. The drc check left the same 747
+Pad.fR markers inside the black boxes uncounted (runs/pad_junction.rst).
+The check lines are in runs/signoff_top_excerpt.txt.
