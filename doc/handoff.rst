@@ -13,17 +13,27 @@ you see at the pins and registers is in the Elbe-TRK interface.
 Release
 -------
 
-The following entries are filled in when the release is built. Until then
-every view below comes from the build in which both levels were signed off,
-and the hashes in the manifest will change at release, because the GDS
-writer stamps each build with its date.
+Release 1.0 was built in a fresh clone of the repository with an empty
+build folder. ``make handoff-views`` built both levels from the RTL to GDS
+at the Makefile's thread counts, those at which the layouts were made (4,
+and 6 for the chip's router), and ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` then ran the
+sign-off command with its release bars on each level, the project's own
+checks, the stricter antenna deck and ``make handoff`` on that build
+(runs/release.rst, the Elbe-TRK release notes). The GDS is written without
+dates, and the release build repeated the chip's final GDS and every
+committed view byte for byte: its manifest equals ``handoff/MANIFEST``.
 
 =======================  ==============================================
 item                     value
 =======================  ==============================================
-release tag              *to be filled in at release*
-commit                   *to be filled in at release*
-tool versions            *to be filled in at release*
+release tag              ``v1.0``
+commit                   ``87fef87fc1056e7836a382920ce585bf23207bc2``
+make targets             ``make handoff-views``, then ``make signoff
+                         THREADS=8 SIGNOFF_FLAGS=--release``
+sign-off command         signoff 1.6d
+tool versions            implementation tools as listed in
+                         ``tools/README.rst``, section Versions;
+                         OpenROAD 26Q2, KLayout 0.30.8, Verilator 5.046
 =======================  ==============================================
 
 The implementation tools, their versions and the step that each of them
@@ -65,25 +75,23 @@ the PDK.
 Sign-off state
 --------------
 
-Both levels pass their whole sign-off, and the pending list is empty.
-``make signoff`` on a clean checkout rebuilt both levels to GDS and passed
-both sign-offs, the project's own checks and the stricter antenna deck
-again.
+Both levels pass the sign-off command's release bars on the release build,
+and the pending list is empty. The chip's sixth whole run had signed off
+the same final GDS before (runs/signoff_top.rst).
 
-============================  ======================================  ===================
+============================  ======================================  ================================
 figure                        result                                  run
-============================  ======================================  ===================
-lane, whole sign-off          SIGNOFF PASS, 28 checks                 runs/route_lane.rst
-chip, whole sign-off          SIGNOFF PASS, 30 checks                 runs/signoff_top.rst
-                              (fourth run)
-clean rebuild                 both levels pass again                  runs/rebuild.rst
-setup slack, core clock       lane +1.028 ns, chip +0.105 ns          both records
-hold slack, fast corner       lane +0.050 ns, chip +0.088 ns          both records
-flat timing, all levels       setup +0.104 ns, hold +0.089 ns         runs/flat_timing.rst
-DRC and LVS                   clean at both levels                    both records
-stricter antenna deck         no marker in 31 rules                   runs/flat_timing.rst
-power, workload, typical      44.8 mW                                 runs/signoff_top.rst
-============================  ======================================  ===================
+============================  ======================================  ================================
+lane, release sign-off        SIGNOFF PASS, 29 checks                 release run (runs/release.rst)
+chip, release sign-off        SIGNOFF PASS, 33 checks                  release run (runs/release.rst)
+chip, sixth whole run         SIGNOFF PASS, 32 checks                 runs/signoff_top.rst
+setup slack, core clock       lane +1.028 ns, chip +0.178 ns          release run, both levels
+hold slack, fast corner       lane +0.050 ns, chip +0.069 ns          release run, both levels
+flat timing, all levels       setup +0.177 ns, hold +0.069 ns          release run, ``make checks``
+DRC and LVS                   clean at both levels                    release run, both levels
+stricter antenna deck         no marker in 31 rules                    release run
+power, workload, typical      chip 44.79 mW, each lane 3.886 mW       release run, both levels
+============================  ======================================  ================================
 
 Note that the chip's DRC treats the lane, the SRAMs, the pad cells and the
 bond pads as black boxes. The lane is checked in its own run, and 747
@@ -180,19 +188,19 @@ of each interface.
 =========================  ==============================================  ========================
 interface                  board timing                                    tightest flat slack
 =========================  ==============================================  ========================
-sample bus                 1.0 ns min, 5.0 ns max after ``samp_clk`` rise  setup, slow +2.323 ns
-SPI inputs                 20 ns max after ``spi_sclk`` rise, 0 ns min     hold, fast +0.828 ns
-SPI output (``spi_miso``)  valid 25 ns before the sampling ``spi_sclk``    hold, fast +2.287 ns
+sample bus                 1.0 ns min, 5.0 ns max after ``samp_clk`` rise  setup, slow +3.910 ns
+SPI inputs                 20 ns max after ``spi_sclk`` rise, 0 ns min     hold, fast +0.829 ns
+SPI output (``spi_miso``)  valid 25 ns before the sampling ``spi_sclk``    hold, fast +2.281 ns
                            rise, 0 ns min
-``irq``, ``status[1:0]``   asynchronous, 20 ns from register to pad        max, slow +14.062 ns
+``irq``, ``status[1:0]``   asynchronous, 20 ns from register to pad        max, slow +14.004 ns
 scan inputs                10 ns max, 0 ns min after ``clk`` rise          ``scan_en`` hold, fast
-                                                                           +0.160 ns
-scan outputs               valid 10 ns before ``clk`` rise, 0 ns min       hold, fast +2.674 ns
+                                                                           +0.182 ns
+scan outputs               valid 10 ns before ``clk`` rise, 0 ns min       hold, fast +2.661 ns
 ``rst_n``, ``pps``         asynchronous, through synchronizers             not timed
 =========================  ==============================================  ========================
 
-The flat slacks are those of ``make checks`` after the chip's third whole
-sign-off (runs/flat_timing.rst). Every output pad is sg13g2_IOPadOut16mA,
+The flat slacks are those of ``make checks`` in the release run, the same
+as after the chip's fifth whole run (runs/flat_timing.rst). Every output pad is sg13g2_IOPadOut16mA,
 whose rising delay into 10 pF is 4.46 ns at the slow corner. The pads are
 timed with the kit's I/O Liberty at 3.0 V (slow) and 3.6 V (fast) on
 ``IOVDD``.
@@ -240,8 +248,18 @@ Known weaknesses and open items
 
 Each of these is written down where it is measured.
 
-* The standard cells number 60% more than the planned 30,000
-  (runs/synth_first.rst).
+* The first estimate of 30,000 cells was low. At ``N_LANES`` = 3 the
+  design synthesizes to 47,774 cells over all levels, about the 47,800 that
+  the specification now plans after trial synthesis, and routes to 62,594
+  (63,956 with antenna diodes); the table below shows where the area goes.
+* The 747 markers of the kit's recommended Pad.fR rules where a bond pad
+  meets its I/O cell lie inside the sign-off's black boxes and are not
+  judged; their causes are in runs/pad_junction.rst.
+* The package is assumed (a common 56-lead QFN, 8 x 8 mm), so the bond
+  wire lengths and angles of the bonding diagram are estimates.
+* The check of a scan read against a track in flight at evaluation time
+  cannot be seen at the pins and rests on a k-induction run whose copy is
+  not in the repository (tb/README.rst).
 * The FLL's largest correction is about 19 Hz a dump, so a burst removes
   only about half of its start error.
 * A lane is taken 1,024 samples before its burst.

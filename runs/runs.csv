@@ -26,3 +26,6 @@ signoff_top5,sign-off (kit bond pad; drc and lvs failed),0.178,0,0.069,,313,5568
 signoff_lane5,sign-off,1.028,0,0.050,,0,184546,9169
 flat_timing_5,flat timing all levels (sign-off parasitics),0.177,0,0.069,,,,
 signoff_top6,sign-off (final GDS),0.178,0,0.069,,0,556861,
+release_lane,release sign-off (clean clone),1.028,0,0.050,,0,184546,9169
+release_top,release sign-off (clean clone),0.178,0,0.069,,0,556861,
+release_flat,flat timing all levels (release make checks),0.177,0,0.069,,,,
