@@ -188,3 +188,6 @@ those of the fifth run, so runs/signoff.csv did not change: setup slack
 556,861 um2 of cells and 3.068 m of wire. The drc check left the same 747
 Pad.fR markers inside the black boxes uncounted (runs/pad_junction.rst).
 The check lines are in runs/signoff_top_excerpt.txt.
+
+The stricter antenna deck (``make antenna-strict``, 25 min) found no marker
+in its 31 antenna rules on this GDS.
