@@ -33,6 +33,7 @@ help:
 	@echo "make handoff-views             GDS, LEF, Liberty, netlists, SDC, scan description and pads into build/handoff"
 	@echo "make handoff                   the hand-off views with the sign-off's SPEF, reports and budget table"
 	@echo "make handoff-commit            copy the small hand-off views into handoff/"
+	@echo "make manifest-check            committed hand-off manifest against the checkout's build inputs"
 
 # Physical design settings
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -201,7 +202,8 @@ signoff: signoff-top
 
 # Continuous integration, every step counted
 CI_STEPS := signoff-design-lane signoff-design-top place-lane-full equiv-lane-placed \
-            signoff-early-lane signoff-early-top check-floorplan xcheck model-test
+            signoff-early-lane signoff-early-top check-floorplan xcheck model-test \
+            manifest-check manifest-check-stale
 
 ci:
 	@passed=0; failed=0; \

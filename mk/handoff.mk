@@ -1,6 +1,8 @@
 # Hand-off views
 
-.PHONY: handoff-views handoff handoff-commit
+.PHONY: handoff-views handoff handoff-commit manifest-check manifest-check-stale FORCE
+
+FORCE:
 
 HANDOFF ?= build/handoff
 PAD_LIST ?= build/pads/elbe_trk_pads.csv
@@ -86,8 +88,9 @@ $(HANDOFF)/elbe_trk_bond_wires.csv: bonding-diagram
 	mkdir -p $(HANDOFF)
 	cp $(BOND_WIRES) $@
 
-# Manifest of the first stage
-$(HANDOFF)/MANIFEST: $(HANDOFF_FILES) scripts/manifest.py
+# Manifest of the first stage, written again on every run because it names
+# the content of the build inputs, which make's dates do not follow
+$(HANDOFF)/MANIFEST: $(HANDOFF_FILES) scripts/manifest.py FORCE
 	python3 scripts/manifest.py --folder $(HANDOFF) --out $@ --title "Elbe-TRK hand-off views" \
 	  $(foreach view,$(HANDOFF_VIEWS),--file $(subst :, "make ,$(view))")
 
@@ -126,3 +129,21 @@ handoff-commit: $(addprefix $(HANDOFF)/,$(HANDOFF_COMMITTED))
 	mkdir -p handoff
 	cp $^ handoff/
 	@echo "copied $(words $^) views into handoff/"
+
+# Hold the committed manifest to the checkout's build inputs, without building
+manifest-check:
+	python3 scripts/manifest.py --check handoff/MANIFEST
+
+# See that check fail on a clone whose constraints changed after the manifest
+MANIFEST_STALE := build/manifest_stale
+manifest-check-stale:
+	rm -rf $(MANIFEST_STALE)
+	git clone --quiet --no-hardlinks . $(MANIFEST_STALE)
+	cp handoff/MANIFEST $(MANIFEST_STALE)/handoff/MANIFEST
+	echo "# changed after the manifest" >> $(MANIFEST_STALE)/constraints/elbe_trk.sdc
+	python3 scripts/manifest.py --check $(MANIFEST_STALE)/handoff/MANIFEST --root $(MANIFEST_STALE) \
+	  > $(MANIFEST_STALE).log 2>&1; status=$$?; cat $(MANIFEST_STALE).log; \
+	  if [ $$status -ne 1 ] || ! grep -q "MANIFEST FAIL: .* is stale" $(MANIFEST_STALE).log; then \
+	    echo "FAIL: the manifest check passed a changed constraint file"; exit 1; fi
+	@echo "manifest check fails on a stale manifest, as it must"
+	rm -rf $(MANIFEST_STALE)
