@@ -26,7 +26,6 @@ committed view byte for byte: its manifest equals ``handoff/MANIFEST``.
 =======================  ==============================================
 item                     value
 =======================  ==============================================
-release tag              ``v1.0``
 commit                   ``87fef87fc1056e7836a382920ce585bf23207bc2``
 make targets             ``make handoff-views``, then ``make signoff
                          THREADS=8 SIGNOFF_FLAGS=--release``

@@ -7,10 +7,9 @@ Release 1.0
 =======================  ======================================================
 item                     value
 =======================  ======================================================
-tag                      ``v1.0``
 commit                   ``87fef87fc1056e7836a382920ce585bf23207bc2``
-design inputs            unchanged since commit ``1102249``, the commit that the
-                         hand-off manifest names
+design inputs            unchanged since commit ``1102249``, the commit that
+                         release 1.0's hand-off manifest names
 RTL freeze               commit ``24c1236``, ``N_LANES`` = 3
 die                      2,479.68 um square (6,148,812.9 um2), core 1,753.92 um
                          square

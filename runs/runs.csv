@@ -29,3 +29,4 @@ signoff_top6,sign-off (final GDS),0.178,0,0.069,,0,556861,
 release_lane,release sign-off (clean clone),1.028,0,0.050,,0,184546,9169
 release_top,release sign-off (clean clone),0.178,0,0.069,,0,556861,
 release_flat,flat timing all levels (release make checks),0.177,0,0.069,,,,
+manifest_inputs,hand-off manifest by input content (lock and rebuilt),,,,,,,
