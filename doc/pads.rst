@@ -184,42 +184,81 @@ table into this document.
 .. include:: pad_list.rst
 
 No package drawing is available, so the bonding diagram places the die on a
-common 56-lead QFN with the dimensions below, which are assumed.
+common 56-lead QFN. Two bodies can be drawn, with the dimensions below, which
+are assumed. The hand-off views show the 8 x 8 mm body.
 
-======================  ==========================================
-package item            assumed size
-======================  ==========================================
-body                    8.0 x 8.0 mm
-leads                   14 a side at 0.5 mm pitch, 0.25 x 0.4 mm
-exposed pad             5.6 x 5.6 mm, die centred on it
-======================  ==========================================
+======================  ==========================  ==========================
+package item            8 x 8 mm (hand-off views)   7 x 7 mm
+======================  ==========================  ==========================
+body                    8.0 x 8.0 mm                7.0 x 7.0 mm
+leads                   14 a side at 0.5 mm pitch   14 a side at 0.4 mm pitch
+lead size               0.25 x 0.4 mm               0.2 x 0.4 mm
+exposed pad             5.6 x 5.6 mm                5.2 x 5.2 mm
+======================  ==========================  ==========================
 
-Each wire runs from its bond pad centre to the inner end of its lead, 0.4 mm
-inside the body edge. ``make bonding-diagram`` draws the picture and writes
-each wire's length and its angle from the normal of its pad edge to
-``build/pads/bond_wires.csv``. It fails if two wires cross.
-``make bonding-diagram-doc`` copies the picture here.
+The die is centred on the exposed pad. Each wire runs from its bond pad
+centre to the inner end of its lead, 0.4 mm inside the body edge. Lengths
+are measured in the plane, without the loop height, and each angle is taken
+from the normal of the wire's pad edge.
+
+The wires are judged against the limits below. They are assumptions for
+gold ball bonding of a QFN, not the rules of an assembly house, because none
+has been chosen. The length limit is the short end of what common QFN
+assembly rules allow for this wire, because wire sweep during moulding grows
+quickly with length. The angle limit keeps the capillary clear of the
+neighbouring wires at the bond pad and at the lead.
+
+==========================================  ============================
+limit (assumed)                             value
+==========================================  ============================
+wire                                        25 um gold, ball bond on the
+                                            die, stitch bond on the lead
+longest wire                                3.0 mm
+largest angle from the pad edge normal      45 degrees
+==========================================  ============================
+
+``make bonding-diagram`` draws the 8 x 8 mm diagram and writes each wire's
+length and angle to ``build/pads/bond_wires.csv``. It prints every wire
+outside the limits and a verdict line, and fails if two wires cross.
+``make bonding-diagram-7x7`` does the same on the 7 x 7 mm body
+(``build/pads/bonding_diagram_7x7.png`` and
+``build/pads/bond_wires_7x7.csv``) and also fails if a wire is outside the
+limits. You can change the limits with the ``--max-length`` and
+``--max-angle`` options of ``scripts/bonding_diagram.py``.
+``make bonding-diagram-doc`` and ``make bonding-diagram-7x7-doc`` copy the
+pictures here.
+
+The figures below come from both targets on the signed-off layout.
+
+=========  ==============  ==============  ==============  =============
+package    longest (mm)    steepest (deg)  shortest (mm)   within limits
+=========  ==============  ==============  ==============  =============
+8 x 8 mm   3.46 (pad 42)   44.6 (pad 1)    2.47 (pad 8)    40 of 56
+7 x 7 mm   2.65 (pad 42)   42.2 (pad 1)    1.97 (pad 8)    56 of 56
+=========  ==============  ==============  ==============  =============
+
+The bond pads of a side span 1.65 mm, so the wires fan out towards the
+corners. On the 8 x 8 mm body the leads of a side span 6.5 mm, and the four
+wires at each end of every side (pads 1, 2, 13 to 16, 27 to 30, 41 to 44, 55
+and 56) are 3.20 to 3.46 mm long, over the length limit. Its steepest wire
+is within 0.4 degrees of the angle limit. The 7 x 7 mm body brings the lead
+ends 0.5 mm closer to the die and its leads span 5.2 mm, so every wire meets
+both limits, with 0.35 mm and 2.8 degrees to spare.
+
+The 7 x 7 mm body is therefore recommended. The hand-off views keep the
+8 x 8 mm body until the package is chosen. When the 7 x 7 mm body becomes
+the default of ``make bonding-diagram``, the committed wire table
+``handoff/elbe_trk_bond_wires.csv`` must be written again. In either case
+you must check the wires against the real package drawing and the assembly
+house's bonding rules.
+
+.. image:: img/bonding_diagram_7x7.png
+   :width: 480
+   :alt: bonding diagram of the die on the assumed 7 x 7 mm 56-lead QFN, with a wire from each pad to its lead
 
 .. image:: img/bonding_diagram.png
    :width: 480
-   :alt: bonding diagram of the die on the assumed 56-lead QFN, with a wire from each pad to its lead
-
-The figures below come from ``make bonding-diagram`` on the signed-off layout.
-Lengths are measured in the plane, without the loop height.
-
-=========  ==============  ===========  ===========
-wire       pad             length (mm)  angle (deg)
-=========  ==============  ===========  ===========
-longest    42 (VSS)        3.46         44.6
-steepest   1 (samp_i[5])   3.46         44.6
-shortest   8 (samp_q[0])   2.47         4.2
-=========  ==============  ===========  ===========
-
-The bond pads of a side span 1.65 mm and its leads 6.5 mm, so the wires fan
-out towards the corners. The eight corner pads (1, 14, 15, 28, 29, 42, 43 and
-56) have the longest and steepest wires, 3.45 to 3.46 mm at 44.4 to 44.6
-degrees. You must check these wires against the real package drawing and
-its bonding rules, which were not available.
+   :alt: bonding diagram of the die on the assumed 8 x 8 mm 56-lead QFN of the hand-off views, with a wire from each pad to its lead
 
 Output drive
 ------------

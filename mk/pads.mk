@@ -1,6 +1,6 @@
 # Pad list and bonding diagram
 
-.PHONY: pad-list pad-list-doc bonding-diagram bonding-diagram-doc
+.PHONY: pad-list pad-list-doc bonding-diagram bonding-diagram-doc bonding-diagram-7x7 bonding-diagram-7x7-doc
 
 PADS := build/pads
 PADS_DEF ?= $(PD_TOP)/6_final.def
@@ -29,3 +29,13 @@ bonding-diagram: $(PADS)/bonding_diagram.png
 
 bonding-diagram-doc: $(PADS)/bonding_diagram.png
 	cp $< doc/img/bonding_diagram.png
+
+# Same on the smaller 7 x 7 mm body, held to the assumed wire limits
+$(PADS)/bonding_diagram_7x7.png $(PADS)/bond_wires_7x7.csv &: $(PADS)/elbe_trk_pads.csv $(PADS_GDS) scripts/bonding_diagram.py
+	$(LAYOUT_PYTHON) scripts/bonding_diagram.py --package 7x7 --strict --pads $(PADS)/elbe_trk_pads.csv --gds $(PADS_GDS) \
+	  --run "make bonding-diagram-7x7" --image $(PADS)/bonding_diagram_7x7.png --wires $(PADS)/bond_wires_7x7.csv
+
+bonding-diagram-7x7: $(PADS)/bonding_diagram_7x7.png
+
+bonding-diagram-7x7-doc: $(PADS)/bonding_diagram_7x7.png
+	cp $< doc/img/bonding_diagram_7x7.png

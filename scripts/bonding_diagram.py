@@ -9,14 +9,18 @@ from pathlib import Path
 import klayout.db as db
 import klayout.lay as lay
 
-# Assumed 56-lead QFN in mm. No package drawing is available, so a common
-# 8 x 8 mm body with a 5.6 mm exposed pad stands in for it.
-BODY_MM = 8.0
+# Assumed 56-lead QFN bodies in mm. No package drawing is available, so
+# common outlines stand in for it, the 8 x 8 mm body by default.
+PACKAGES = {
+    "8x8": {"body": 8.0, "pitch": 0.5, "lead_length": 0.4, "lead_width": 0.25, "exposed_pad": 5.6},
+    "7x7": {"body": 7.0, "pitch": 0.4, "lead_length": 0.4, "lead_width": 0.2, "exposed_pad": 5.2},
+}
 LEADS_PER_SIDE = 14
-LEAD_PITCH_MM = 0.5
-LEAD_LENGTH_MM = 0.4
-LEAD_WIDTH_MM = 0.25
-EXPOSED_PAD_MM = 5.6
+
+# Assumed assembly limits for 25 um gold ball bonding, taken from common QFN
+# rules because the assembly house is not known. Lengths are in the plane.
+MAX_LENGTH_MM = 3.0
+MAX_ANGLE_DEG = 45.0
 
 SIDES = ("west", "south", "east", "north")
 NORMALS = {"west": (-1.0, 0.0), "south": (0.0, -1.0), "east": (1.0, 0.0), "north": (0.0, 1.0)}
@@ -65,14 +69,14 @@ def read_pads(path):
     return rows
 
 
-def lead_tip(lead):
+def lead_tip(lead, package):
     side = SIDES[(lead - 1) // LEADS_PER_SIDE]
     step = (lead - 1) % LEADS_PER_SIDE
-    span = (LEADS_PER_SIDE - 1) * LEAD_PITCH_MM / 2
-    inner = BODY_MM / 2 - LEAD_LENGTH_MM
+    span = (LEADS_PER_SIDE - 1) * package["pitch"] / 2
+    inner = package["body"] / 2 - package["lead_length"]
 
     # Leads run anticlockwise from the north end of the west side
-    along = -span + step * LEAD_PITCH_MM
+    along = -span + step * package["pitch"]
     if side == "west":
         return side, (-inner, -along)
     if side == "south":
@@ -127,7 +131,15 @@ def main():
     parser.add_argument("--image", required=True)
     parser.add_argument("--wires", required=True)
     parser.add_argument("--width", type=int, default=2000)
+    parser.add_argument("--package", choices=sorted(PACKAGES), default="8x8", help="assumed QFN body")
+    parser.add_argument("--max-length", type=float, default=MAX_LENGTH_MM, help="wire length limit in mm")
+    parser.add_argument("--max-angle", type=float, default=MAX_ANGLE_DEG, help="largest angle from the pad normal")
+    parser.add_argument("--strict", action="store_true", help="fail if a wire is outside the limits")
     args = parser.parse_args()
+    package = PACKAGES[args.package]
+    body_mm = package["body"]
+    lead_length_mm = package["lead_length"]
+    print(f"package: 56-lead QFN {body_mm:.1f} x {body_mm:.1f} mm, {package['pitch']} mm lead pitch")
 
     pads = read_pads(args.pads)
     gds_dbu, die, seal_band, bond_um = read_die(args.gds)
@@ -136,7 +148,7 @@ def main():
     # Measure each wire from its bond pad centre to its lead's inner end
     wires = []
     for pad in pads:
-        side, tip = lead_tip(pad["lead"])
+        side, tip = lead_tip(pad["lead"], package)
         if pad["lead"] != pad["pad"] or side != pad["side"]:
             fail(f"pad {pad['pad']} on the {pad['side']} side goes to lead {pad['lead']} on the {side} side")
         start = ((pad["x"] - centre_x) / 1000, (pad["y"] - centre_y) / 1000)
@@ -165,16 +177,6 @@ def main():
     if crossings:
         fail(f"{len(crossings)} pairs of wires cross")
 
-    Path(args.wires).parent.mkdir(parents=True, exist_ok=True)
-    with open(args.wires, "w", newline="") as handle:
-        writer = csv.writer(handle)
-        writer.writerow(WIRE_COLUMNS)
-        for wire in wires:
-            writer.writerow([wire["pad"], wire["lead"], wire["pin"], wire["side"],
-                             f"{wire['start'][0]:.4f}", f"{wire['start'][1]:.4f}",
-                             f"{wire['end'][0]:.4f}", f"{wire['end'][1]:.4f}",
-                             f"{wire['length']:.3f}", f"{wire['angle']:.1f}"])
-    print(f"wrote {args.wires}")
     longest = max(wires, key=lambda wire: wire["length"])
     steepest = max(wires, key=lambda wire: wire["angle"])
     shortest = min(wires, key=lambda wire: wire["length"])
@@ -188,6 +190,37 @@ def main():
     ]
     for line in summary:
         print(line)
+
+    # Judge every wire against the assumed limits
+    outside = []
+    for wire in wires:
+        faults = []
+        if wire["length"] > args.max_length:
+            faults.append(f"length {wire['length']:.3f} mm over {args.max_length:.2f} mm")
+        if wire["angle"] > args.max_angle:
+            faults.append(f"angle {wire['angle']:.1f} deg over {args.max_angle:.1f} deg")
+        if faults:
+            outside.append(wire)
+            print(f"outside the limits: pad {wire['pad']} ({wire['pin']}) to lead {wire['lead']}, {', '.join(faults)}")
+    print(f"smallest margin: length {args.max_length - longest['length']:+.3f} mm (pad {longest['pad']}), "
+          f"angle {args.max_angle - steepest['angle']:+.1f} deg (pad {steepest['pad']})")
+    verdict = "WITHIN LIMITS" if not outside else "OUTSIDE LIMITS"
+    print(f"bond wires {verdict}: {len(wires) - len(outside)} of {len(wires)} wires within "
+          f"{args.max_length:.2f} mm and {args.max_angle:.1f} deg from the pad normal, "
+          f"package {args.package}")
+    if outside and args.strict:
+        fail(f"{len(outside)} wires outside the assumed bonding limits")
+
+    Path(args.wires).parent.mkdir(parents=True, exist_ok=True)
+    with open(args.wires, "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(WIRE_COLUMNS)
+        for wire in wires:
+            writer.writerow([wire["pad"], wire["lead"], wire["pin"], wire["side"],
+                             f"{wire['start'][0]:.4f}", f"{wire['start'][1]:.4f}",
+                             f"{wire['end'][0]:.4f}", f"{wire['end'][1]:.4f}",
+                             f"{wire['length']:.3f}", f"{wire['angle']:.1f}"])
+    print(f"wrote {args.wires}")
 
     # Draw in um about the package centre
     layout = db.Layout()
@@ -214,11 +247,11 @@ def main():
         top.shapes(layers["text"]).insert(region.moved(shift.x, shift.y))
         return (box.right - origin.x) * layout.dbu + x
 
-    half_body = BODY_MM * 500
+    half_body = body_mm * 500
     insert("body", db.DPath([db.DPoint(-half_body, -half_body), db.DPoint(half_body, -half_body),
                              db.DPoint(half_body, half_body), db.DPoint(-half_body, half_body),
                              db.DPoint(-half_body, -half_body)], 20))
-    half_exposed = EXPOSED_PAD_MM * 500
+    half_exposed = package["exposed_pad"] * 500
     insert("exposed", db.DBox(-half_exposed, -half_exposed, half_exposed, half_exposed))
 
     # Mark pin 1 in the body's north-west corner
@@ -240,17 +273,17 @@ def main():
         # Wire and lead
         end_x, end_y = wire["end"][0] * 1000, wire["end"][1] * 1000
         insert(f"wire {rail}", db.DPath([db.DPoint(x, y), db.DPoint(end_x, end_y)], 12))
-        outer_x, outer_y = end_x + normal[0] * LEAD_LENGTH_MM * 1000, end_y + normal[1] * LEAD_LENGTH_MM * 1000
-        lead = db.DPath([db.DPoint(end_x, end_y), db.DPoint(outer_x, outer_y)], LEAD_WIDTH_MM * 1000)
+        outer_x, outer_y = end_x + normal[0] * lead_length_mm * 1000, end_y + normal[1] * lead_length_mm * 1000
+        lead = db.DPath([db.DPoint(end_x, end_y), db.DPoint(outer_x, outer_y)], package["lead_width"] * 1000)
         insert("lead", lead.polygon())
         label(str(pad["lead"]), outer_x + normal[0] * 220, outer_y + normal[1] * 220, 150)
 
     # Title, assumptions, legend and wire figures
     left = -half_body - 500
     notes = [
-        (f"Package dimensions assumed: body {BODY_MM:.1f} x {BODY_MM:.1f} mm, {LEADS_PER_SIDE} leads a side", 150),
-        (f"at {LEAD_PITCH_MM} mm pitch, leads {LEAD_WIDTH_MM} x {LEAD_LENGTH_MM} mm, "
-         f"exposed pad {EXPOSED_PAD_MM:.1f} x {EXPOSED_PAD_MM:.1f} mm", 150),
+        (f"Package dimensions assumed: body {body_mm:.1f} x {body_mm:.1f} mm, {LEADS_PER_SIDE} leads a side", 150),
+        (f"at {package['pitch']} mm pitch, leads {package['lead_width']} x {lead_length_mm} mm, "
+         f"exposed pad {package['exposed_pad']:.1f} x {package['exposed_pad']:.1f} mm", 150),
         (f"Die {die.width() / 1000:.2f} x {die.height() / 1000:.2f} mm and seal ring from {args.gds}", 150),
         (f"Bond pads from {args.pads}, drawn by {args.run}", 150),
     ]
