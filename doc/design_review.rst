@@ -259,3 +259,37 @@ track commands and the number formats.
        on (specification, Number formats).
      - Model test of the rate LSB and ``+test=basic``. Fault
        ``time_in_core_cycles`` in the chip's sign-off configuration.
+
+Release 1.1
+-----------
+
+Release 1.0's notes list the FLL's gain range as a known weakness. Release 1.1
+changes it as an ECO on the signed-off layout, and the change is reviewed in
+the same form. Its fault is a patch in ``eco/faults/`` that is applied to the
+release 1.1 copy of the sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 7 30 30
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - At the largest gain that FLL_CFG could hold (K1 = 255, KF = 15,
+       ESHIFT = 0) a pilot dump of the basic case corrected about 15% of the
+       frequency error, so a burst removed only about half of its start
+       error and a track's first measurement was about 15 Hz off.
+     - minor
+     - ESHIFT is two's complement, and 16 to 31 shift the error left by
+       1 to 16 bits before its saturation. The loop's gain, its stable limit
+       and the recommended setting 0xFFC01F1F are given in the specification,
+       section Frequency-locked loop.
+     - ``+test=pull_in``, which plays the basic case's stimulus without
+       noise at the recommended setting and requires each track's first
+       measured frequency within 10% of its start error of the true
+       frequency (94.4% and 91.9% removed). The model tests of the signed
+       shift, the rate path, the stability limit and the unchanged release
+       1.0 cases. Fault ``fll_gain_range_1p0``, caught by ``+test=pull_in``.

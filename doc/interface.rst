@@ -133,7 +133,8 @@ addr     name          acc    fields
 0x0B     SYNC_LO       RW     [23:0] sync word bits 23:0
 0x0C     SYNC_HI       RW     [23:0] sync word bits 47:24
 0x0D     SYNC_THRESH   RW     [13:0]
-0x0E     FLL_CFG       RW     [4:0] ESHIFT, [11:8] KF, [15:12] KR, [23:16] K1, [31:24] K2
+0x0E     FLL_CFG       RW     [4:0] ESHIFT, two's complement from release 1.1 (16 to 31 shift
+                              left by 32 - ESHIFT), [11:8] KF, [15:12] KR, [23:16] K1, [31:24] K2
 0x10     TIME          R      sample time
 0x11     PPS_COUNT     R      [15:0] 1PPS edges since chip reset, [16] at least one seen
 0x12     PPS_TIME      R      sample time at the last 1PPS edge
@@ -151,6 +152,11 @@ addr     name          acc    fields
                               [8:0] FIFO count before the pop
 0x29-2C  MEAS_W0-W3    R      record bits 31:0, 63:32, 95:64, 127:96
 =======  ============  =====  ==================================================================
+
+Release 1.1 reads ESHIFT as a signed shift of the FLL's error, so values
+16 to 31 raise the loop gain instead of holding the loop open as in release
+1.0 (Elbe-TRK specification, section Frequency-locked loop). FLL_CFG's
+fields, reset value, read-back and write mask are the same in both releases.
 
 Reset values are 0. The sample-path reset also clears both SAMPLE_ERR
 counters. IRQ_STATUS[2] is set when the overflow count rises. A new event wins

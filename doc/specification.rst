@@ -175,7 +175,8 @@ same cycle, the lowest lane index goes first. For a dump ``d`` of lane ``l``:
   ``p = ((si^2 - sq^2) >>> 4, (2 si sq) >>> 4)``;
   ``u = (sat_16((pi^2 - pq^2) >>> 5), sat_16((2 pi pq) >>> 5))``.
 * If the first flag is set, ``e = 0``. Otherwise, with ``v`` the previous ``u``
-  of lane ``l``, ``e = sat_16((vi uq - vq ui) >>> ESHIFT)``.
+  of lane ``l`` and ``x = vi uq - vq ui``, ``e = sat_16(x >>> ESHIFT)`` for
+  ESHIFT 0 to 15 and ``e = sat_16(x << (32 - ESHIFT))`` for ESHIFT 16 to 31.
 * ``dF = sext_40(e K1) << KF`` and ``dR = sat_24((e K2) >>> KR)``, with ``K1``
   and ``K2`` unsigned 8-bit gains and ``ESHIFT``, ``KF`` and ``KR`` from the FLL
   configuration register.
@@ -186,6 +187,76 @@ dump (step 4 above). The correction of a burst's last dump is discarded. The
 FLL answers within 6 + ``N_LANES`` core cycles of a request. The shortest dump
 is 32 samples (a symbol at ``D`` = 8), at least 51 core cycles, so a correction
 always arrives before it is due, and the lane asserts this in the RTL.
+
+Loop gain
+~~~~~~~~~
+
+From release 1.1 on, ESHIFT is two's complement: ``s = ESHIFT`` for 0 to 15
+and ``s = ESHIFT - 32`` for 16 to 31, and ``e = sat_16(x 2^-s)``. Settings
+with ESHIFT 0 to 15 give exactly the results of release 1.0. In release 1.0,
+ESHIFT 16 to 31 shifted ``x`` right by 16 to 31 bits. At the basic case's
+amplitude that leaves ``e = 0`` for any error below about 250 Hz, so those
+settings held the loop open and no useful setting is lost. They now shift
+left by 1 to 16 bits, because at ``K1`` = 255 and ``KF`` = 15 release 1.0's
+loop could not pull a track in within one burst.
+
+A pilot of sample amplitude ``a`` gives dumps of amplitude ``A = 64 (127/128) a``
+for every ``M``, because the dump is scaled by ``2^-(log2(M) - 6)``. For a
+frequency error ``f`` well below ``f_s / M`` (``f_s`` = 80 MHz), ``x`` is
+``2 pi A^2 M f / f_s``, and the correction removes ``G f`` with
+
+``G = 2 pi A^2 M K1 2^(KF - s - 60)``
+
+as long as ``e`` does not saturate. The phase step between dumps ``k - 1`` and
+``k`` measures the mean of their errors, and its correction is applied at the
+end of dump ``k + 1``, so the loop has one dump of delay:
+
+``f[k+2] = f[k+1] - G (f[k] + f[k-1]) / 2``
+
+This loop is stable for ``0 < G < 2 (sqrt(2) - 1)``, about 0.83. For a given
+``a`` and ``M`` the largest stable setting is therefore
+
+``K1 2^(KF - s) < (sqrt(2) - 1) 2^60 / (pi A^2 M)``
+
+which is about ``4.7 x 10^7`` (2^25.5) at ``a`` = 28 and ``M`` = 1024. Release
+1.0's largest setting, ``255 x 2^15``, gives ``G`` = 0.147 there. Above the
+limit the error grows until ``e`` saturates and the loop settles into an
+oscillation of several times the start error. For a constant start error, a
+pilot of five dumps leaves ``1 - 4 G + 2 G^2`` of it at the burst end, and the
+data dumps change little. At the recommended setting below ``e`` saturates
+above about 64 Hz of error at ``a`` = 28, and the correction is then limited
+to 14 Hz a dump.
+
+=======================  =============  ======================================
+setting                  ``FLL_CFG``    use
+=======================  =============  ======================================
+release 1.0 largest      0xFFFF0F00     K1 255, KF 15, KR 0, K2 255, ESHIFT 0,
+                                        ``G`` = 0.147 at ``a`` = 28, ``M`` = 1024
+recommended (release     0xFFC01F1F     K1 192, KF 15, KR 1, K2 255, ESHIFT 31
+1.1), basic case                        (``s`` = -1), ``G`` = 0.22
+=======================  =============  ======================================
+
+The recommended setting is for the basic case's pilot (``a`` = 28, five dumps
+of ``M`` = 1024). ``KR`` = 1 gives the rate path the same gain as
+``K2`` = 255, ``KR`` = 0 at ESHIFT 0, because ``e`` is twice as large. At
+``KF`` = 15 and ESHIFT 31, ``K1`` = 184 to 192 removes at least 90% of the
+basic case's +40 Hz and -30 Hz start errors in the first burst without noise.
+The formula predicts 79% at ``K1`` = 192. The basic case's stimulus gives 94.4%
+and 91.9%, because the 6-bit rounding and the sine table add a phase error of
+about 0.5 mrad a dump that depends on the burst's phase and delay. Over other
+stimulus draws the removal without noise ranges from 61% to 95% at
+``K1`` = 192, with a mean of 81%.
+
+Noise sets the spread of the end error. Each correction passes on ``G`` times
+the noise of a phase step, so the noise term of the end error grows in
+proportion to ``G``. At ``a`` = 28 and a noise of 1.5 per component the phase
+of one dump has 2.2 mrad of noise, and the first-burst end error of the basic
+case's +40 Hz track has a standard deviation of 5.8 Hz at ``G`` = 0.147 and
+9.2 Hz at ``G`` = 0.22. The Cramer-Rao bound of the 5,120-sample pilot is
+about 9.1 Hz rms. A larger gain therefore pulls a track in faster but leaves
+more noise in each measurement. The reference model's notes give the figures
+for the settings and seeds that were run (Elbe-TRK reference model, section
+Loop convergence).
 
 Sync correlator
 ---------------
