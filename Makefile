@@ -34,6 +34,8 @@ help:
 	@echo "make handoff                   the hand-off views with the sign-off's SPEF, reports and budget table"
 	@echo "make handoff-commit            copy the small hand-off views into handoff/"
 	@echo "make manifest-check            committed hand-off manifest against the checkout's build inputs"
+	@echo "make route-eco gds-eco         release 1.1 ECO on the release 1.0 chip database, and its GDS"
+	@echo "make signoff-eco checks-eco    sign-off and project checks of the ECO"
 
 # Physical design settings
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -193,11 +195,13 @@ signoff-lane:
 signoff-top: signoff-lane
 	signoff run signoff/elbe_trk.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/elbe_trk
 
-# Every level from its RTL to GDS, the command on each, then the project's
-# own checks, the stricter antenna deck on the chip's GDS and the hand-off
+# Every level from its RTL to GDS and the release 1.1 ECO on the frozen
+# chip, the command on each, then the project's own checks and the stricter
+# antenna deck on the ECO's layout, and the hand-off
 signoff: signoff-top
-	$(MAKE) --no-print-directory checks
-	$(MAKE) --no-print-directory antenna-strict
+	$(MAKE) --no-print-directory signoff-eco
+	$(MAKE) --no-print-directory checks-eco
+	$(MAKE) --no-print-directory antenna-strict-eco
 	$(MAKE) --no-print-directory handoff
 
 # Continuous integration, every step counted

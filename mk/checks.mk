@@ -11,6 +11,7 @@ CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR)
 CHECK_STAGES := 3_place 4_clock 5_route 6_final
 CHECK_LANE_DB ?= $(lastword $(wildcard $(foreach stage,$(CHECK_STAGES),$(PD_LANE)/$(stage).odb)))
 CHECK_TOP_DB ?= $(lastword $(wildcard $(foreach stage,$(CHECK_STAGES),$(PD_TOP)/$(stage).odb)))
+CHECK_TOP_SIGNOFF ?= $(SIGNOFF_DIR)/elbe_trk
 
 # Netlists, wire estimates and areas of both levels
 check-views:
@@ -53,10 +54,10 @@ SKEW_LIMIT_PCT ?= 10
 
 # Set the netlists and parasitics of one corner: $(call flat_views,CORNER)
 define flat_views
-if [ -f $(SIGNOFF_DIR)/trk_lane/parasitics/$(1).spef ] && [ -f $(SIGNOFF_DIR)/elbe_trk/parasitics/$(1).spef ]; then \
+if [ -f $(SIGNOFF_DIR)/trk_lane/parasitics/$(1).spef ] && [ -f $(CHECK_TOP_SIGNOFF)/parasitics/$(1).spef ]; then \
   export PARASITICS=sign-off \
-    LANE_NETLIST=$(SIGNOFF_DIR)/trk_lane/layout/final.v TOP_NETLIST=$(SIGNOFF_DIR)/elbe_trk/layout/final.v \
-    LANE_SPEF=$(SIGNOFF_DIR)/trk_lane/parasitics/$(1).spef TOP_SPEF=$(SIGNOFF_DIR)/elbe_trk/parasitics/$(1).spef; \
+    LANE_NETLIST=$(SIGNOFF_DIR)/trk_lane/layout/final.v TOP_NETLIST=$(CHECK_TOP_SIGNOFF)/layout/final.v \
+    LANE_SPEF=$(SIGNOFF_DIR)/trk_lane/parasitics/$(1).spef TOP_SPEF=$(CHECK_TOP_SIGNOFF)/parasitics/$(1).spef; \
 elif [ -n "$(filter %/6_final.odb,$(CHECK_LANE_DB))" ] && [ -n "$(filter %/6_final.odb,$(CHECK_TOP_DB))" ] \
   && [ -f $(ROUTED_LANE_SPEF) ] && [ ! $(ROUTED_LANE_SPEF) -ot $(CHECK_LANE_DB) ] \
   && [ -f $(ROUTED_TOP_SPEF) ] && [ ! $(ROUTED_TOP_SPEF) -ot $(CHECK_TOP_DB) ]; then \
@@ -89,8 +90,9 @@ flat-timing: check-views
 # The pad ring's budget table from the flat timing above. FLAT_RUN names the
 # run in the table's heading.
 FLAT_RUN ?= make flat-timing
+INTERFACE_TABLE ?= doc/interface_timing.rst
 interface-table:
-	python3 scripts/interface_table.py $(CHECKS)/timing --out doc/interface_timing.rst --run "$(FLAT_RUN)"
+	python3 scripts/interface_table.py $(CHECKS)/timing --out $(INTERFACE_TABLE) --run "$(FLAT_RUN)"
 
 # Clock insertion delay and skew over the registers of every level
 clock-report: check-views
@@ -127,12 +129,12 @@ current-density:
 	$(CHECK_ENV) DB=$(CHECK_TOP_DB) SHAPES=$(CHECKS)/grid/elbe_trk.grid $(PNR_RUN) scripts/grid_shapes.tcl
 	python3 scripts/current_density.py --lef $(TECH_LEF) --pad-rating-ma $(PAD_RATING_MA) \
 	  --level trk_lane $(SIGNOFF_DIR)/trk_lane/ir $(CHECKS)/grid/trk_lane.grid \
-	  --level elbe_trk $(SIGNOFF_DIR)/elbe_trk/ir $(CHECKS)/grid/elbe_trk.grid
+	  --level elbe_trk $(CHECK_TOP_SIGNOFF)/ir $(CHECKS)/grid/elbe_trk.grid
 
 # The levels' drops add, so the sum of the top's 2% and the lane's 1% is held to 3%
 ir-drop:
 	python3 scripts/ir_drop.py --supply $(IR_SUPPLY_V) --limit-pct 3.0 --power VDD --ground VSS \
-	  --level elbe_trk $(SIGNOFF_DIR)/elbe_trk/ir 2.0 --level trk_lane $(SIGNOFF_DIR)/trk_lane/ir 1.0
+	  --level elbe_trk $(CHECK_TOP_SIGNOFF)/ir 2.0 --level trk_lane $(SIGNOFF_DIR)/trk_lane/ir 1.0
 
 # The kit's antenna deck counts a gate as protected by any driver that a
 # higher metal joins, which passes most nets that cross a lane's edge. This

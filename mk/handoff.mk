@@ -6,17 +6,17 @@ FORCE:
 
 HANDOFF ?= build/handoff
 PAD_LIST ?= build/pads/elbe_trk_pads.csv
-BONDING_DIAGRAM ?= build/pads/bonding_diagram.png
-BOND_WIRES ?= build/pads/bond_wires.csv
+BONDING_DIAGRAM ?= build/pads/bonding_diagram_7x7.png
+BOND_WIRES ?= build/pads/bond_wires_7x7.csv
 HANDOFF_MODES := func:constraints/elbe_trk.sdc shift:constraints/elbe_trk_shift.sdc
 
 # Each view of the first stage and the make target that made it
-HANDOFF_VIEWS := elbe_trk.gds:gds-top elbe_trk.v:route-top \
+HANDOFF_VIEWS := elbe_trk.gds:gds-eco elbe_trk.v:route-eco \
   elbe_trk_func.sdc:handoff-views elbe_trk_shift.sdc:handoff-views \
   trk_lane.gds:gds-lane trk_lane.v:final-lane trk_lane.lef:abstract-lane \
   $(foreach corner,$(CORNERS),trk_lane_$(corner).lib:abstract-lane) \
-  elbe_trk_scan.txt:handoff-views elbe_trk_pads.csv:pad-list elbe_trk_bonding_diagram.png:bonding-diagram \
-  elbe_trk_bond_wires.csv:bonding-diagram
+  elbe_trk_scan.txt:handoff-views elbe_trk_pads.csv:pad-list elbe_trk_bonding_diagram.png:bonding-diagram-7x7 \
+  elbe_trk_bond_wires.csv:bonding-diagram-7x7
 HANDOFF_FILES := $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF)/$(firstword $(subst :, ,$(view))))
 
 # The small views that are committed under handoff/
@@ -33,24 +33,26 @@ endef
 # The chip's netlist comes out of its ECO with the final database
 $(PD_TOP)/6_final.v: $(PD_TOP)/6_final.odb
 
-# Chip GDS and netlist
-$(HANDOFF)/elbe_trk.gds: $(PD_TOP)/6_final.gds
+# Chip GDS and netlist, from the release 1.1 ECO of the release 1.0 layout
+HANDOFF_TOP ?= $(PD_ECO)
+
+$(HANDOFF)/elbe_trk.gds: $(HANDOFF_TOP)/6_final.gds
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/elbe_trk.v: $(PD_TOP)/6_final.v
+$(HANDOFF)/elbe_trk.v: $(HANDOFF_TOP)/6_final.v
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
 # Constraints of each mode, written for the final netlist
-$(HANDOFF)/elbe_trk_%.sdc: $(PD_TOP)/6_final.v $(PD_LANE)/trk_lane_slow_1p08V_125C.lib scripts/handoff_sdc.tcl \
+$(HANDOFF)/elbe_trk_%.sdc: $(HANDOFF_TOP)/6_final.v $(PD_LANE)/trk_lane_slow_1p08V_125C.lib scripts/handoff_sdc.tcl \
                            flow/common/kit.tcl constraints/elbe_trk.sdc constraints/elbe_trk_shift.sdc
 	mkdir -p $(HANDOFF)/written
-	PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(PD_TOP)/6_final.v OUT=$(HANDOFF)/written/elbe_trk_$*.sdc \
+	PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(HANDOFF_TOP)/6_final.v OUT=$(HANDOFF)/written/elbe_trk_$*.sdc \
 	  SDC=$(patsubst $*:%,%,$(filter $*:%,$(HANDOFF_MODES))) \
 	  BLOCK_LIBS="$(PD_LANE)/trk_lane_slow_1p08V_125C.lib views/bondpad_70x70.lib" \
 	  $(PNR_RUN) scripts/handoff_sdc.tcl 2>&1 | tee $(HANDOFF)/written/elbe_trk_$*.log
-	$(call noted_copy,$(HANDOFF)/written/elbe_trk_$*.sdc,$@,$(patsubst $*:%,%,$(filter $*:%,$(HANDOFF_MODES))) and $(PD_TOP)/6_final.v,#,)
+	$(call noted_copy,$(HANDOFF)/written/elbe_trk_$*.sdc,$@,$(patsubst $*:%,%,$(filter $*:%,$(HANDOFF_MODES))) and $(HANDOFF_TOP)/6_final.v,#,)
 
 # Lane GDS, netlist, abstract and timing views
 $(HANDOFF)/trk_lane.gds: $(PD_LANE)/6_final.gds
@@ -68,9 +70,9 @@ $(HANDOFF)/trk_lane_%.lib: $(PD_LANE)/trk_lane_%.lib
 	$(call noted_copy,$<,$@,$<,/*, */)
 
 # Scan chains traced through the final netlists
-$(HANDOFF)/elbe_trk_scan.txt: $(PD_TOP)/6_final.v $(PD_LANE)/trk_lane_final.v scripts/scan_description.py \
+$(HANDOFF)/elbe_trk_scan.txt: $(HANDOFF_TOP)/6_final.v $(PD_LANE)/trk_lane_final.v scripts/scan_description.py \
                               flow/common/scan.tcl constraints/elbe_trk_shift.sdc doc/floorplan.rst
-	python3 scripts/scan_description.py --top $(PD_TOP)/6_final.v --lane $(PD_LANE)/trk_lane_final.v \
+	python3 scripts/scan_description.py --top $(HANDOFF_TOP)/6_final.v --lane $(PD_LANE)/trk_lane_final.v \
 	  --top-log $(PD_TOP)/2_place_global.log --lane-log $(PD_LANE)/2_place_global.log \
 	  --floorplan doc/floorplan.rst --scan-tcl flow/common/scan.tcl --shift-sdc constraints/elbe_trk_shift.sdc \
 	  --out $@
@@ -80,11 +82,11 @@ $(HANDOFF)/elbe_trk_pads.csv: pad-list
 	mkdir -p $(HANDOFF)
 	cp $(PAD_LIST) $@
 
-$(HANDOFF)/elbe_trk_bonding_diagram.png: bonding-diagram
+$(HANDOFF)/elbe_trk_bonding_diagram.png: bonding-diagram-7x7
 	mkdir -p $(HANDOFF)
 	cp $(BONDING_DIAGRAM) $@
 
-$(HANDOFF)/elbe_trk_bond_wires.csv: bonding-diagram
+$(HANDOFF)/elbe_trk_bond_wires.csv: bonding-diagram-7x7
 	mkdir -p $(HANDOFF)
 	cp $(BOND_WIRES) $@
 
@@ -96,29 +98,35 @@ $(HANDOFF)/MANIFEST: $(HANDOFF_FILES) scripts/manifest.py FORCE
 
 handoff-views: $(HANDOFF)/MANIFEST
 
-# The chip's sign-off compares the committed views with these
-signoff-top: handoff-views
+# The ECO's sign-off compares the committed views with these, and the
+# frozen chip's the lane's views
+signoff-eco: handoff-views
+signoff-top: $(HANDOFF)/trk_lane.lef $(foreach corner,$(CORNERS),$(HANDOFF)/trk_lane_$(corner).lib)
 
 # Parasitics of both levels from their sign-off runs, without the date of
 # extraction, the sign-off reports and the interface budget table
-SIGNOFF_FILES := $(foreach corner,$(CORNERS),elbe_trk_$(corner).spef:signoff-top trk_lane_$(corner).spef:signoff-lane) \
-  elbe_trk_signoff.json:signoff-top trk_lane_signoff.json:signoff-lane interface_timing.rst:interface-table
+SIGNOFF_FILES := $(foreach corner,$(CORNERS),elbe_trk_$(corner).spef:signoff-eco trk_lane_$(corner).spef:signoff-lane) \
+  elbe_trk_signoff.json:signoff-eco trk_lane_signoff.json:signoff-lane interface_timing.rst:checks-eco
+INTERFACE_SOURCE := doc/interface_timing_eco.rst
+
+HANDOFF_SIGNOFF := elbe_trk:$(SIGNOFF_DIR)/elbe_trk_eco trk_lane:$(SIGNOFF_DIR)/trk_lane
 
 handoff: handoff-views
-	@for level in elbe_trk trk_lane; do \
+	@for entry in $(HANDOFF_SIGNOFF); do \
 	  for file in report.json $(foreach corner,$(CORNERS),parasitics/$(corner).spef); do \
-	    test -f $(SIGNOFF_DIR)/$$level/$$file || { echo "FAIL: missing $(SIGNOFF_DIR)/$$level/$$file"; exit 1; }; \
+	    test -f $${entry#*:}/$$file || { echo "FAIL: missing $${entry#*:}/$$file"; exit 1; }; \
 	  done; \
 	done
-	@test -f doc/interface_timing.rst || { echo "FAIL: missing doc/interface_timing.rst"; exit 1; }
-	for level in elbe_trk trk_lane; do \
+	@test -f $(INTERFACE_SOURCE) || { echo "FAIL: missing $(INTERFACE_SOURCE)"; exit 1; }
+	for entry in $(HANDOFF_SIGNOFF); do \
+	  level=$${entry%%:*}; folder=$${entry#*:}; \
 	  for corner in $(CORNERS); do \
 	    echo "parasitics of $$level at $$corner"; \
-	    sed 's/^\*DATE .*/*DATE ""/' $(SIGNOFF_DIR)/$$level/parasitics/$$corner.spef > $(HANDOFF)/$${level}_$$corner.spef; \
+	    sed 's/^\*DATE .*/*DATE ""/' $$folder/parasitics/$$corner.spef > $(HANDOFF)/$${level}_$$corner.spef; \
 	  done; \
-	  cp $(SIGNOFF_DIR)/$$level/report.json $(HANDOFF)/$${level}_signoff.json; \
+	  cp $$folder/report.json $(HANDOFF)/$${level}_signoff.json; \
 	done
-	cp doc/interface_timing.rst $(HANDOFF)/interface_timing.rst
+	cp $(INTERFACE_SOURCE) $(HANDOFF)/interface_timing.rst
 	python3 scripts/manifest.py --folder $(HANDOFF) --out $(HANDOFF)/MANIFEST.signoff --title "Elbe-TRK hand-off, sign-off results" \
 	  --note "Each SPEF file is the sign-off extraction with its *DATE line emptied, so that its checksum repeats." \
 	  --note "The sign-off reports hold the run time of every check, so their checksums change from run to run." \

@@ -9,7 +9,8 @@ synth = "build/synth/elbe_trk/elbe_trk.v"
 def = "build/pd/elbe_trk/6_final.def"
 gds = "build/pd/elbe_trk/6_final.gds"
 
-# Committed hand-off views, written again by make handoff-views before this run
+# Committed hand-off views of the lane, unchanged since release 1.0, written
+# again by make handoff-views before this run
 [[rebuilt]]
 committed = "handoff/trk_lane.lef"
 built = "build/handoff/trk_lane.lef"
@@ -25,30 +26,6 @@ built = "build/handoff/trk_lane_typ_1p20V_25C.lib"
 [[rebuilt]]
 committed = "handoff/trk_lane_fast_1p32V_m40C.lib"
 built = "build/handoff/trk_lane_fast_1p32V_m40C.lib"
-
-[[rebuilt]]
-committed = "handoff/elbe_trk_func.sdc"
-built = "build/handoff/elbe_trk_func.sdc"
-
-[[rebuilt]]
-committed = "handoff/elbe_trk_shift.sdc"
-built = "build/handoff/elbe_trk_shift.sdc"
-
-[[rebuilt]]
-committed = "handoff/elbe_trk_scan.txt"
-built = "build/handoff/elbe_trk_scan.txt"
-
-[[rebuilt]]
-committed = "handoff/elbe_trk_pads.csv"
-built = "build/handoff/elbe_trk_pads.csv"
-
-[[rebuilt]]
-committed = "handoff/elbe_trk_bond_wires.csv"
-built = "build/handoff/elbe_trk_bond_wires.csv"
-
-[[rebuilt]]
-committed = "handoff/MANIFEST"
-built = "build/handoff/MANIFEST"
 
 [[mode]]
 name = "func"

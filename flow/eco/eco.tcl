@@ -1,0 +1,453 @@
+# Chip functional ECO on the released routed database
+#
+# The changed registers keep their names and places. Their old data cones are
+# cut off and swept, the cones of the changed RTL's netlist are built in their
+# place, spare cell groups go into free sites, and only new cells are placed
+# and only touched nets routed again. Every cell of the start stays locked.
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common/kit.tcl
+source $flow_dir/common/checks.tcl
+source $flow_dir/common/timing.tcl
+source $flow_dir/top/corners.tcl
+source $flow_dir/top/finish.tcl
+source $flow_dir/eco/spares.tcl
+set results $::env(RESULTS)
+set lane_views $::env(LANE_VIEWS)
+set_thread_count $::env(ROUTE_THREADS)
+file mkdir $results/reports
+
+read_db $::env(START_DB)
+read_chip_corners $lane_views
+read_sdc_after_tree $::env(SDC)
+set_kit_wires
+set_kit_dont_use
+set_dont_use {sg13g2_IOPad*}
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+source $::env(CONE_TCL)
+
+# Join the north and south core supply pads to the ring
+source $flow_dir/eco/pad_straps.tcl
+
+# Keep every placed cell where it is, once the fill cells are out
+remove_fillers
+set start_cells {}
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] 1
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+set start_nets {}
+foreach net [$block getNets] {
+  dict set start_nets [$net getName] 1
+}
+puts "cells at the start: [dict size $start_cells], nets: [dict size $start_nets]"
+
+global_route -start_incremental
+
+# Cut the changed registers from their old data cones
+set touched {}
+set worklist {}
+foreach entry $eco_registers {
+  set register [$block findInst [lindex $entry 0]]
+  if {$register eq "NULL"} {
+    fail "no register [lindex $entry 0] in the start database"
+  }
+  set data [$register findITerm D]
+  set net [$data getNet]
+  if {$net eq "NULL"} {
+    fail "register [lindex $entry 0] has no data net"
+  }
+  $data disconnect
+  lappend worklist [$net getName]
+  dict set touched [$net getName] 1
+}
+
+# Sweep the gates, repair buffers and diodes that now drive nothing
+proc net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+      incr loads
+    }
+  }
+  return [expr {$loads + [llength [$net getBTerms]]}]
+}
+
+set removed {}
+while {[llength $worklist] > 0} {
+  set net [$block findNet [lindex $worklist 0]]
+  set worklist [lrange $worklist 1 end]
+  if {$net eq "NULL" || [net_loads $net] > 0} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$master isSequential] || [$inst isDoNotTouch]} {
+      continue
+    }
+    if {![$iterm isOutputSignal] && ![string match sg13g2_antenna* [$master getName]]} {
+      continue
+    }
+    foreach input [$inst getITerms] {
+      set input_net [$input getNet]
+      if {$input_net ne "NULL" && [$input isInputSignal] && [$input_net getSigType] eq "SIGNAL"} {
+        lappend worklist [$input_net getName]
+        dict set touched [$input_net getName] 1
+      }
+    }
+    lappend removed [$inst getName]
+    odb::dbInst_destroy $inst
+  }
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    dict unset touched [$net getName]
+    odb::dbNet_destroy $net
+  }
+}
+puts "cells removed: [llength $removed]"
+
+# Build the new cones
+proc cone_net {reference} {
+  global block
+  lassign $reference kind name pin
+  switch $kind {
+    net {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+      }
+    }
+    pin {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        fail "cone boundary $name is not in the start database"
+      }
+      set net [[$inst findITerm $pin] getNet]
+      if {$net eq "NULL"} {
+        fail "cone boundary $name/$pin has no net"
+      }
+    }
+    default {
+      fail "cone boundary of kind $kind is not handled"
+    }
+  }
+  return $net
+}
+
+set added {}
+foreach cell $eco_cells {
+  lassign $cell name master_name pins
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    fail "no cell $master_name"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  foreach connection $pins {
+    lassign $connection pin reference
+    set net [cone_net $reference]
+    [$inst findITerm $pin] connect $net
+    dict set touched [$net getName] 1
+  }
+  lappend added $inst
+}
+foreach entry $eco_registers {
+  lassign $entry name reference
+  set net [cone_net $reference]
+  [[$block findInst $name] findITerm D] connect $net
+  dict set touched [$net getName] 1
+}
+puts "cone cells added: [llength $added]"
+
+# Start each new cell where its nets pull it, the old cells held
+proc inst_point {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+set position {}
+set fixed_points {}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {[dict exists $start_cells [$neighbour getName]]} {
+        lappend fixed_points {*}[inst_point $neighbour]
+      }
+    }
+  }
+}
+set sum_x 0.0
+set sum_y 0.0
+foreach {x y} $fixed_points {
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set count [expr {max(1, [llength $fixed_points] / 2)}]
+set centre [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+foreach inst $added {
+  dict set position [$inst getName] $centre
+}
+for {set round 0} {$round < 40} {incr round} {
+  set next {}
+  foreach inst $added {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst} {
+          continue
+        }
+        if {[dict exists $position [$neighbour getName]]} {
+          lassign [dict get $position [$neighbour getName]] x y
+        } else {
+          lassign [inst_point $neighbour] x y
+        }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+    if {$count > 0} {
+      dict set next [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    } else {
+      dict set next [$inst getName] [dict get $position [$inst getName]]
+    }
+  }
+  set position $next
+}
+foreach inst $added {
+  lassign [dict get $position [$inst getName]] x y
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Spare cell groups in free sites over the top's logic
+set spares [place_spare_groups $results/reports/eco_spares.txt]
+foreach inst $spares {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+
+# Legalize the new cells alone
+detailed_placement -max_displacement {400 100}
+check_legal
+global_connect
+report_spare_groups $results/reports/eco_spares.txt $spares
+
+# Hold every start cell, the spares, and every start net that the change did
+# not touch, so that repair works on the new logic alone
+proc hold_start {held} {
+  global block start_cells start_nets touched spares
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]]} {
+      $inst setDoNotTouch $held
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [dict exists $start_nets [$net getName]]
+        && ![dict exists $touched [$net getName]]} {
+      $net setDoNotTouch $held
+    }
+  }
+  foreach inst $spares {
+    $inst setDoNotTouch 1
+  }
+}
+
+# Give the pins of each net on a cell that the ECO added
+proc eco_net_pins {} {
+  global block start_cells
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]] || [string match sg13g2_fill* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $pins [$net getName]]} {
+        dict set pins [$net getName] [lsort [lmap other [$net getITerms] {
+          string cat [[$other getInst] getName] / [[$other getMTerm] getName]
+        }]]
+      }
+    }
+  }
+  return $pins
+}
+
+# Destroy the wires of the nets whose pins the repair changed
+proc release_changed_wires {before} {
+  global block
+  set count 0
+  set after [eco_net_pins]
+  dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+      continue
+    }
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr count
+  }
+  dict for {name pins} $before {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![dict exists $after $name]} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr count
+    }
+  }
+  return $count
+}
+
+# Mark every net on a cell that the ECO added, and destroy the wires of the
+# marked nets
+proc release_touched_wires {} {
+  global block start_cells touched
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]] || [string match sg13g2_fill* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  set count 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr count
+  }
+  return $count
+}
+
+# Fill the rows, route in detail, and repair antennas on the rerouted nets
+# with another detailed route until none is left
+proc route_eco {results stage} {
+  set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  for {set round 1} {1} {incr round} {
+    filler_placement $fill_cells
+    global_connect
+    check_legal
+    detailed_route -output_drc $results/reports/${stage}_$round.drc -droute_end_iter 64 -verbose 1
+    set antenna_faults [check_antennas -report_file $results/reports/${stage}_$round.antenna.rpt]
+    global_connect
+    check_supplies {VDD VSS}
+    if {[file size $results/reports/${stage}_$round.drc] > 0} {
+      fail "$stage round $round left router violations ($results/reports/${stage}_$round.drc)"
+    }
+    puts "$stage routing round $round: $antenna_faults antenna faults"
+    if {$antenna_faults == 0} {
+      return
+    }
+    if {$round == 3} {
+      fail "$antenna_faults antenna faults left after $round rounds"
+    }
+    remove_fillers
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    detailed_placement -max_displacement {400 100}
+  }
+}
+
+# Repair the new logic from placement wires
+hold_start 1
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+repair_design
+repair_timing -setup -setup_margin 0.4
+repair_timing -hold -hold_margin 0.1
+detailed_placement -max_displacement {400 100}
+check_legal
+hold_start 0
+
+# Route every net that touches a new cell, or lost a pin, again
+set rerouted [release_touched_wires]
+puts "nets routed again: $rerouted"
+global_route -end_incremental -congestion_report_file $results/reports/eco_congestion.rpt
+route_eco $results 6_eco
+
+# Repair again from extracted wires and route the changed nets. The
+# asynchronous inputs sit out of setup repair, because this extraction adds
+# the bond pad's 1.6 pF to each input net (see the routing stage).
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results/6_eco.spef
+read_spef $results/6_eco.spef
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+remove_fillers
+hold_start 1
+set before_repair [eco_net_pins]
+global_route -start_incremental
+set asynchronous_inputs [get_ports {rst_n pps scan_in[*]}]
+set_false_path -setup -from $asynchronous_inputs
+repair_timing -setup -setup_margin 0.35
+repair_timing -hold -hold_margin 0.1
+unset_path_exceptions -setup -from $asynchronous_inputs
+detailed_placement -max_displacement {400 100}
+check_legal
+hold_start 0
+set repaired [release_changed_wires $before_repair]
+puts "nets changed by the repair and routed again: $repaired"
+global_route -end_incremental -congestion_report_file $results/reports/eco_congestion_repaired.rpt
+route_eco $results 6_eco_repaired
+
+# Free the start cells again
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Record what changed for the frozen check
+set added_names {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]] && ![string match sg13g2_fill* [[$inst getMaster] getName]]} {
+    lappend added_names [$inst getName]
+  }
+}
+set stream [open $results/reports/eco_changes.txt w]
+puts $stream "# Generated by flow/eco/eco.tcl"
+puts $stream "# cells removed [llength $removed]"
+foreach name [lsort $removed] {
+  puts $stream "removed $name"
+}
+puts $stream "# cells added [llength $added_names]"
+foreach name [lsort $added_names] {
+  puts $stream "added $name"
+}
+puts $stream "# nets routed again $rerouted"
+close $stream
+puts "cells added: [llength $added_names], removed: [llength $removed], nets routed again: $rerouted"
+
+write_routed_views $results 6_final
+report_extracted $results 6_final
