@@ -58,7 +58,8 @@ lane GDS and LEF                   layout and abstract of ``trk_lane``
 lane Liberty                       timing view at each of the three corners
 lane netlist                       routed netlist of ``trk_lane``
 pad list                           pad number, pin, direction, side and instance of all 56 pads
-bonding diagram                    pad to lead bonds (pad *n* is bonded to lead *n*)
+bonding diagram                    pad to lead bonds (pad *n* is bonded to lead *n*) on the
+                                   assumed 8 x 8 mm QFN, with each wire's length and angle
 interface budget table             each interface's budget and its flat slack at both corners
 sign-off reports                   the whole sign-off report of each level
 scan description                   chains, their ports, lengths and the order of segments
@@ -238,9 +239,62 @@ pad    supply    instance         current (mA)  rating (mA)
 52     VDD       u_pad_vdd_6      5.02          1,050
 =====  ========  ===============  ============  ===========
 
-Pads 45, 48 and 49 carry less than 0.1 mA each in the solver's model. The
-I/O supply pads are not in that model, and their currents have not been
-computed.
+Pads 45, 48 and 49 carry less than 0.1 mA each because the release 1.0
+layout joins the core ring to the pad cells' supply rails on the east and
+west rows only. On the north and south rows there is no strap between ring
+and pads, so a supply pad there reaches the core only along the pad ring's
+own rails, around a corner to the first strap of the east or west row.
+The supply pads at the ends of the north row (43 and 44 in the east, 51
+and 52 in the west) lie between the others and those corners and carry
+what the row delivers. The rail between them has almost no voltage along
+it to drive current out of pads 45, 48 and 49. Every pad
+stays far below its rating, but only four of the seven core pairs share the
+load. An ECO that adds a strap from the core ring to each of the 11 core
+supply pads of the north and south rows is recorded in
+runs/supply_pads.rst. In the router's own power solver it spreads the
+``VDD`` pad currents over 1.9 to 8.4 mA. The release 1.0 layout does not
+contain it.
+
+The I/O supply pads are not in the power solver's model. The table below
+gives the current of each I/O pair from ``make io-supply``
+(``scripts/io_supply.py``), which reads the kit's I/O Liberty, the pad list
+and the toggle rates that the sign-off counted at the output ports in the
+testbench's workload. Averages are at the typical corner (``IOVDD`` 3.3 V)
+and are the same in ``IOVDD`` and ``IOVSS``. Peaks are at the fast corner
+(3.6 V).
+
+======  =====  =======================  =============  ==============  ==========  ===============  ===============
+pads    side   outputs fed              workload (uA)  SPI bound (uA)  shift (uA)  peak IOVDD (mA)  peak IOVSS (mA)
+======  =====  =======================  =============  ==============  ==========  ===============  ===============
+33, 32  east   scan_out[3:0], spi_miso  18.50          377.7           1171        83.2             89.2
+36, 37  east   irq, status[1:0]         0.03           0.0             702         49.9             53.5
+47, 46  north  none                     0.00           0.0             0           0.0              0.0
+56, 55  north  none                     0.00           0.0             0           0.0              0.0
+======  =====  =======================  =============  ==============  ==========  ===============  ===============
+
+The table rests on the following assumptions.
+
+* The I/O rails run unbroken around the ring, so in fact every pair feeds
+  every output. The table charges each output wholly to the pair nearest
+  to it along the ring. The south row has no I/O pair, so the four scan
+  outputs fall on pads 32 and 33, 1.1 to 1.4 mm away.
+* Every output drives 10 pF. Each rising edge draws C V from ``IOVDD`` and
+  each falling edge returns it to ``IOVSS``. Every edge also takes the pad
+  cell's own internal energy from ``IOVDD``, which the kit's Liberty gives
+  at 10 pF as 6.0 pJ rising and 8.7 pJ falling. Together that is 18.7 uA
+  for a million toggles a second.
+* Workload takes the rates of the workload test (``spi_miso`` 0.82 million
+  toggles a second, ``scan_out[0]`` 0.15 million, ``status`` about 1,700
+  together, ``irq`` none). SPI bound has ``spi_miso`` toggle at every cycle
+  of the 20 MHz SPI clock and keeps the others. Shift has every output
+  toggle at half the edges of the 25 MHz shift clock, because ``irq``,
+  ``status`` and ``spi_miso`` also come from scan flip-flops.
+* The peak has all outputs of a pair switch at once. Each output draws the
+  larger of its 16 mA drive class and its 10 pF charged over the 10 to 90%
+  swing within the Liberty transition time (1.73 ns rising, 1.61 ns
+  falling), which is 16.6 mA into ``IOVDD`` and 17.8 mA out of ``IOVSS``.
+* Input pads draw no I/O current worth counting. Their Liberty internal
+  energy on ``IOVDD`` is below 1e-6 pJ a transition.
 
 Known weaknesses and open items
 -------------------------------
@@ -255,7 +309,12 @@ Each of these is written down where it is measured.
   meets its I/O cell lie inside the sign-off's black boxes and are not
   judged; their causes are in runs/pad_junction.rst.
 * The package is assumed (a common 56-lead QFN, 8 x 8 mm), so the bond
-  wire lengths and angles of the bonding diagram are estimates.
+  wire lengths and angles of the bonding diagram are estimates. Against
+  assumed limits for gold ball bonding (3.0 mm long, 45 degrees from the
+  pad normal), the 16 wires nearest the corners are too long on that body
+  (3.20 to 3.46 mm). A 7 x 7 mm body at 0.4 mm lead pitch keeps every wire
+  within both limits (2.65 mm at most, 42.2 degrees) and is recommended.
+  The Elbe-TRK pad ring, section Pad list and bonding, gives the figures.
 * The check of a scan read against a track in flight at evaluation time
   cannot be seen at the pins and rests on a k-induction run whose copy is
   not in the repository (tb/README.rst).
