@@ -16,7 +16,7 @@ TOP_RTL := $(call design_files,designs/elbe_trk.json)
 BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/elbe_trk.json"))["bench"]["files"]))')
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(arg.replace("+test=", "") for arg in json.load(open("designs/elbe_trk.json"))["bench"]["plusargs"]))')
 
-.PHONY: help xcheck synth-lane synth-top synth-sizes equiv-lane equiv-lane-placed bench model-test \
+.PHONY: help model-test-eco signoff-design-eco xcheck synth-lane synth-top synth-sizes equiv-lane equiv-lane-placed bench model-test \
         signoff-design-lane signoff-design-top signoff-early-lane signoff-early-top \
         signoff-lane signoff-top signoff place-lane place-lane-full abstract-lane place-top \
         images check-floorplan ci clean
@@ -170,6 +170,9 @@ xcheck:
 model-test:
 	python3 -m pytest -q model
 
+model-test-eco: eco-source
+	cd $(ECO_SRC) && python3 -m pytest -q -p no:cacheprovider model
+
 # Sign-off
 SIGNOFF_DIR ?= build/signoff
 
@@ -178,6 +181,9 @@ signoff-design-lane:
 
 signoff-design-top:
 	signoff run signoff/elbe_trk.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_DIR)/ci/elbe_trk
+
+signoff-design-eco: eco-source
+	signoff run signoff/elbe_trk_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_DIR)/ci/elbe_trk_eco
 
 signoff-early-lane: $(PD_LANE)/2_place_global.odb
 	signoff run signoff/trk_lane.toml --early $(PD_LANE)/2_place_global.def -j $(THREADS) --out $(SIGNOFF_DIR)/trk_lane.early
@@ -205,8 +211,8 @@ signoff: signoff-top
 	$(MAKE) --no-print-directory handoff
 
 # Continuous integration, every step counted
-CI_STEPS := signoff-design-lane signoff-design-top place-lane-full equiv-lane-placed \
-            signoff-early-lane signoff-early-top check-floorplan xcheck model-test \
+CI_STEPS := signoff-design-lane signoff-design-top signoff-design-eco place-lane-full equiv-lane-placed \
+            signoff-early-lane signoff-early-top check-floorplan xcheck model-test model-test-eco \
             manifest-check manifest-check-stale
 
 ci:
