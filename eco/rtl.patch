@@ -9,18 +9,19 @@
  
    logic                            error_valid;
    logic [LANE_BITS-1:0]            error_lane;
-@@ -222,7 +222,9 @@
+@@ -222,7 +222,10 @@
  
    // Scale and saturate the error
    assign cross_difference = 33'(cross_iq) - 33'(cross_qi);
 -  assign cross_shifted = cross_difference >>> eshift;
-+  // ESHIFT is two's complement: 16 to 31 shift left by 32 - ESHIFT
-+  assign cross_shifted = eshift[4] ? 49'(cross_difference) <<< (5'd0 - eshift)
-+                                   : 49'(cross_difference) >>> eshift[3:0];
++  // ESHIFT is two's complement, so the error is scaled by 2^-ESHIFT. One
++  // right shift by 16 - ESHIFT of the difference moved up by 16 bits serves
++  // both directions.
++  assign cross_shifted = $signed({cross_difference, 16'd0}) >>> {~eshift[4], eshift[3:0]};
  
    always_ff @(posedge clk or negedge rst_core_n) begin
      if (!rst_core_n) begin
-@@ -234,9 +236,9 @@
+@@ -234,9 +237,9 @@
        error_lane <= cross_lane;
        if (cross_first) begin
          error <= '0;

@@ -246,6 +246,38 @@ foreach inst $spares {
   }
 }
 
+# Delay the changed registers' clock. Their new cones are longer than the
+# old ones, and the tree clocks them about 0.45 ns before the registers of
+# the cross products that launch into them. One buffer (about 0.16 ns)
+# balances them against the gain registers that they feed, whose paths the
+# ECO cannot change. The nets of their scan inputs are freed for hold
+# repair, which the later clock makes tighter.
+set skew_pins [get_pins $::env(SKEW_PINS)]
+if {[llength $skew_pins] != [llength $eco_registers]} {
+  fail "[llength $skew_pins] clock pins match $::env(SKEW_PINS), for [llength $eco_registers] changed registers"
+}
+set sum_x 0.0
+set sum_y 0.0
+foreach entry $eco_registers {
+  set register [$block findInst [lindex $entry 0]]
+  lassign [inst_point $register] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+  foreach pin {CLK SCD} {
+    dict set touched [[[$register findITerm $pin] getNet] getName] 1
+  }
+}
+set skew_location [list [expr {$sum_x / [llength $eco_registers] / $dbu}] [expr {$sum_y / [llength $eco_registers] / $dbu}]]
+set skew_buffers {}
+foreach cell $::env(SKEW_CELLS) {
+  lappend skew_buffers [insert_buffer -buffer_cell $cell -load_pins $skew_pins -load_pins_on_diff_nets \
+                          -location $skew_location -buffer_name eco_clock_delay -net_name eco_clock_delay]
+}
+foreach buffer $skew_buffers {
+  $buffer setDoNotTouch 1
+}
+puts "clock delay cells: [llength $skew_buffers] ahead of [llength $skew_pins] registers"
+
 # Legalize the new cells alone
 detailed_placement -max_displacement {400 100}
 check_legal
@@ -272,7 +304,8 @@ proc hold_start {held} {
   }
 }
 
-# Give the pins of each net on a cell that the ECO added
+# Give the pins of each net on a cell that the ECO added, with their cells'
+# masters, so that a resized cell's nets count as changed
 proc eco_net_pins {} {
   global block start_cells
   set pins {}
@@ -284,7 +317,7 @@ proc eco_net_pins {} {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $pins [$net getName]]} {
         dict set pins [$net getName] [lsort [lmap other [$net getITerms] {
-          string cat [[$other getInst] getName] / [[$other getMTerm] getName]
+          string cat [[$other getInst] getName] / [[$other getMTerm] getName] / [[[$other getInst] getMaster] getName]
         }]]
       }
     }
@@ -396,32 +429,62 @@ puts "nets routed again: $rerouted"
 global_route -end_incremental -congestion_report_file $results/reports/eco_congestion.rpt
 route_eco $results 6_eco
 
-# Repair again from extracted wires and route the changed nets. The
-# asynchronous inputs sit out of setup repair, because this extraction adds
-# the bond pad's 1.6 pF to each input net (see the routing stage).
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results/6_eco.spef
-read_spef $results/6_eco.spef
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-remove_fillers
-hold_start 1
-set before_repair [eco_net_pins]
-global_route -start_incremental
-set asynchronous_inputs [get_ports {rst_n pps scan_in[*]}]
-set_false_path -setup -from $asynchronous_inputs
-repair_timing -setup -setup_margin 0.35
-repair_timing -hold -hold_margin 0.1
-unset_path_exceptions -setup -from $asynchronous_inputs
-detailed_placement -max_displacement {400 100}
-check_legal
-hold_start 0
-set repaired [release_changed_wires $before_repair]
-puts "nets changed by the repair and routed again: $repaired"
-global_route -end_incremental -congestion_report_file $results/reports/eco_congestion_repaired.rpt
-route_eco $results 6_eco_repaired
+# Repair again from extracted wires and route the changed nets, until the
+# changed registers and the registers that they feed keep the target slack.
+# The repair sees the wires of the global router, which read up to 0.5 ns
+# better on these paths than the extraction, so each round raises its
+# margin by what the last one fell short. The asynchronous inputs sit out of
+# setup repair, because this extraction adds the bond pad's 1.6 pF to each
+# input net (see the routing stage).
+set check_pins [get_pins $::env(ECO_CHECK_PINS)]
+set target $::env(ECO_SLACK_TARGET)
+set margin 0.35
+for {set round 1} {1} {incr round} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $results/6_eco.spef
+  read_spef $results/6_eco.spef
+  set worst 1e9
+  set worst_pin ""
+  foreach pin $check_pins {
+    set slack [get_property $pin slack_max]
+    if {$slack < $worst} {
+      set worst $slack
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts [format "repair round %d: worst slack %.3f ns at %s, target %.3f ns" $round $worst $worst_pin $target]
+  if {$worst >= $target} {
+    break
+  }
+  if {$round > 1 && $repaired == 0} {
+    fail [format "the repair changes nothing more, and %s keeps %.3f ns, under the target of %.3f ns" $worst_pin $worst $target]
+  }
+  if {$round == 4} {
+    fail [format "%s keeps %.3f ns after %d rounds, under the target of %.3f ns" $worst_pin $worst $round $target]
+  }
+  set margin [expr {$margin + $target - $worst}]
+  remove_fillers
+  hold_start 1
+  set before_repair [eco_net_pins]
+  global_route -start_incremental
+  set asynchronous_inputs [get_ports {rst_n pps scan_in[*]}]
+  set_false_path -setup -from $asynchronous_inputs
+  repair_timing -setup -setup_margin $margin
+  repair_timing -hold -hold_margin 0.1
+  unset_path_exceptions -setup -from $asynchronous_inputs
+  detailed_placement -max_displacement {400 100}
+  check_legal
+  hold_start 0
+  set repaired [release_changed_wires $before_repair]
+  puts "round $round, margin [format %.3f $margin] ns: nets changed by the repair and routed again: $repaired"
+  global_route -end_incremental -congestion_report_file $results/reports/eco_congestion_$round.rpt
+  route_eco $results 6_eco_repaired_$round
+}
 
-# Free the start cells again
+# Free the start cells and the clock delay cells again
+foreach buffer $skew_buffers {
+  $buffer setDoNotTouch 0
+}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
