@@ -36,6 +36,7 @@ help:
 	@echo "make manifest-check            committed hand-off manifest against the checkout's build inputs"
 	@echo "make route-eco gds-eco         release 1.1 ECO on the release 1.0 chip database, and its GDS"
 	@echo "make signoff-eco checks-eco    sign-off and project checks of the ECO"
+	@echo "make spare-table               table of the spare cell groups for the hand-off notes"
 
 # Physical design settings
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2

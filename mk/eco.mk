@@ -101,6 +101,13 @@ $(PD_IMAGES)/elbe_trk_spares.png: $(PD_ECO)/6_final.def flow/eco/spares_image.py
 
 images-eco: $(PD_IMAGES)/elbe_trk_eco_routed.png $(PD_IMAGES)/elbe_trk_spares.png
 
+# Table of the spare groups for the hand-off notes
+.PHONY: spare-table
+$(PD_ECO)/reports/spare_table.rst: $(PD_ECO)/6_final.odb scripts/spare_table.py
+	python3 scripts/spare_table.py $(PD_ECO)/reports/eco_spares.txt --out $@
+
+spare-table: $(PD_ECO)/reports/spare_table.rst
+
 # Sign-off of the ECO needs the changed netlist, the layout and the lane's views
 signoff-eco: $(ECO_NETLIST) $(PD_ECO)/6_final.def $(PD_ECO)/6_final.gds abstract-lane
 	signoff run signoff/elbe_trk_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/elbe_trk_eco
