@@ -274,6 +274,54 @@ Each lane has one ``trk_clock_gate`` (sg13g2_slgcp_1) at its clock root, with
 ``clk_en`` from the scheduler as its enable, and a second one for the
 correlator's delay line. Both have ``scan_en`` as their test enable.
 
+Spare cells
+-----------
+
+From release 1.1 on, the chip's core carries 45 spare cell groups, so that a
+later fix of the top's logic can be made in the metal layers alone. The ECO
+stage places them in free sites of the release 1.0 layout. The lanes have no
+spare cells.
+
+Each group holds two sg13g2_dfrbpq_1 flip-flops, one sg13g2_nand2_1, one
+sg13g2_nor2_1, two sg13g2_inv_1, one sg13g2_mux2_1 and one sg13g2_a21oi_1.
+Every input of the group, the flip-flops' clock and reset included, is tied
+low by the group's own sg13g2_tielo, so the flip-flops sit in reset and no
+output toggles. The outputs are left open. The cells are named
+``spare_N_ROLE`` (``ff0``, ``ff1``, ``nand``, ``nor``, ``inv0``, ``inv1``,
+``mux``, ``aoi``, ``tie``), carry the dont-touch mark, so that no repair step
+sizes or removes them, and are on no scan chain.
+
+The groups are sited in two passes. The first takes the centre of the
+top's logic cells in each 330 um square of the core. The second adds a group
+at the logic cell farthest from every group until none is more than 200 um
+from one. Each site then moves to the 20 um bin with the most free area
+within 40 um, so that the legalizer keeps the group together.
+
+=========================================  ====================
+item                                       value
+=========================================  ====================
+groups                                     45
+cells                                      405
+cell area                                  7,103.4 um2
+top's logic area (standard cells, no fill) 550,242.2 um2
+share                                      1.29%
+farthest logic cell from a group           204.8 um
+=========================================  ====================
+
+The figures are those of ``make route-eco`` (build/pd/elbe_trk_eco/reports/eco_spares.txt).
+The share is above the planned 1% because the top's logic is spread over the
+centre strip, the west strip and the channels of the SRAM column, and a
+reach of about 200 um takes 45 groups. Each group lies inside one of the
+circles below. In 41 of the groups every cell lies within 50 um of the
+group's tie cell. In the other four the legalizer found no free site near
+enough for all of them: spare_2 spreads over 138 um, spare_32 over 136 um,
+spare_22 over 83 um and spare_19 over 50.1 um (``make spare-table``,
+the Elbe-TRK hand-off notes, section Spare cells).
+
+.. image:: img/elbe_trk_spares.png
+   :width: 480
+   :alt: core with the lane column in the west, the SRAM column in the east, and the 45 spare groups as red squares with their 200 um circles
+
 Placement results
 -----------------
 
