@@ -16,6 +16,23 @@ elbe_trk,setup_slack_ns,0.178042
 elbe_trk,synth_cells,25452
 elbe_trk,timed_endpoints,23105
 elbe_trk,wire_length_um,3.06831e+06
+elbe_trk_eco,bench_concurrent_bursts,3
+elbe_trk_eco,bench_dropped_samples,0
+elbe_trk_eco,bench_lanes,3
+elbe_trk_eco,burst_shortfall,0
+elbe_trk_eco,cell_area_um2,565997
+elbe_trk_eco,core_area_um2,3.07624e+06
+elbe_trk_eco,die_area_um2,6.14881e+06
+elbe_trk_eco,excepted_endpoints,1335
+elbe_trk_eco,exceptions,16
+elbe_trk_eco,hold_slack_ns,0.069426
+elbe_trk_eco,max_delays_ns,27.518
+elbe_trk_eco,period_ns,7.518
+elbe_trk_eco,power_mw,44.8085
+elbe_trk_eco,setup_slack_ns,0.177829
+elbe_trk_eco,synth_cells,25558
+elbe_trk_eco,timed_endpoints,23105
+elbe_trk_eco,wire_length_um,3.10416e+06
 trk_lane,bench_concurrent_bursts,3
 trk_lane,bench_dropped_samples,0
 trk_lane,bench_lanes,3
