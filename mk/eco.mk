@@ -12,7 +12,8 @@ ECO_RTL := $(call design_files,designs/elbe_trk_eco.json)
 # Registers whose next state the change moves, and the spare cell groups
 ECO_REGISTERS := u_fll.error[[]*
 SKEW_PINS := u_fll.error[*]$$_DFF_PP0_/CLK
-SKEW_CELLS := sg13g2_buf_2
+SKEW_CELL := sg13g2_buf_2
+SKEW_FANOUT := 8
 ECO_CHECK_PINS := u_fll.error[*]$$_DFF_PP0_/D u_fll.error_k*$$_DFF_PP0_/D
 ECO_SLACK_TARGET := 0.30
 SPARE_SHARE ?= 1.0
@@ -54,7 +55,7 @@ cone-eco: $(PD_ECO)/cone.tcl
 ECO_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$(PD_ECO) START_DB=$(PD_TOP)/6_final.odb CONE_TCL=$(PD_ECO)/cone.tcl \
   SDC=constraints/elbe_trk.sdc LANE_VIEWS=$(PD_LANE) ROUTE_THREADS=$(ROUTE_THREADS) \
   SPARE_SHARE=$(SPARE_SHARE) SPARE_PITCH=$(SPARE_PITCH) SPARE_REACH=$(SPARE_REACH) \
-  SKEW_PINS='$(SKEW_PINS)' SKEW_CELLS='$(SKEW_CELLS)' ECO_CHECK_PINS='$(ECO_CHECK_PINS)' ECO_SLACK_TARGET=$(ECO_SLACK_TARGET)
+  SKEW_PINS='$(SKEW_PINS)' SKEW_CELL=$(SKEW_CELL) SKEW_FANOUT=$(SKEW_FANOUT) ECO_CHECK_PINS='$(ECO_CHECK_PINS)' ECO_SLACK_TARGET=$(ECO_SLACK_TARGET)
 
 $(PD_ECO)/6_final.odb: $(PD_TOP)/6_final.odb $(PD_ECO)/cone.tcl flow/eco/eco.tcl flow/eco/spares.tcl \
                        flow/eco/pad_straps.tcl flow/top/corners.tcl flow/top/finish.tcl $(FLOW_COMMON)

@@ -248,35 +248,58 @@ foreach inst $spares {
 
 # Delay the changed registers' clock. Their new cones are longer than the
 # old ones, and the tree clocks them about 0.45 ns before the registers of
-# the cross products that launch into them. One buffer (about 0.16 ns)
+# the cross products that launch into them. One buffer stage (about 0.15 ns)
 # balances them against the gain registers that they feed, whose paths the
-# ECO cannot change. The nets of their scan inputs are freed for hold
-# repair, which the later clock makes tighter.
+# ECO cannot change. The registers are split, along their wider spread,
+# into groups of at most SKEW_FANOUT clock pins, each with a buffer of its
+# own at its centre, so that no delay cell breaks the fanout or clock slew
+# limit. The nets of their scan inputs are freed for hold repair, which the
+# later clock makes tighter.
 set skew_pins [get_pins $::env(SKEW_PINS)]
 if {[llength $skew_pins] != [llength $eco_registers]} {
   fail "[llength $skew_pins] clock pins match $::env(SKEW_PINS), for [llength $eco_registers] changed registers"
 }
-set sum_x 0.0
-set sum_y 0.0
 foreach entry $eco_registers {
   set register [$block findInst [lindex $entry 0]]
-  lassign [inst_point $register] x y
-  set sum_x [expr {$sum_x + $x}]
-  set sum_y [expr {$sum_y + $y}]
   foreach pin {CLK SCD} {
     dict set touched [[[$register findITerm $pin] getNet] getName] 1
   }
 }
-set skew_location [list [expr {$sum_x / [llength $eco_registers] / $dbu}] [expr {$sum_y / [llength $eco_registers] / $dbu}]]
+set skew_fanout $::env(SKEW_FANOUT)
+if {![string is integer -strict $skew_fanout] || $skew_fanout < 1} {
+  fail "SKEW_FANOUT is '$skew_fanout', not a positive integer"
+}
+set skew_entries {}
+foreach pin $skew_pins {
+  set register [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {$register eq "NULL"} {
+    fail "no instance for clock pin [get_full_name $pin]"
+  }
+  lassign [inst_point $register] x y
+  lappend skew_entries [list $pin [expr {$x / $dbu}] [expr {$y / $dbu}]]
+}
+set skew_xs [lmap entry $skew_entries {lindex $entry 1}]
+set skew_ys [lmap entry $skew_entries {lindex $entry 2}]
+set spread_x [expr {[tcl::mathfunc::max {*}$skew_xs] - [tcl::mathfunc::min {*}$skew_xs]}]
+set spread_y [expr {[tcl::mathfunc::max {*}$skew_ys] - [tcl::mathfunc::min {*}$skew_ys]}]
+set skew_entries [lsort -real -index [expr {$spread_x >= $spread_y ? 1 : 2}] $skew_entries]
+set skew_count [llength $skew_entries]
+set skew_groups [expr {($skew_count + $skew_fanout - 1) / $skew_fanout}]
 set skew_buffers {}
-foreach cell $::env(SKEW_CELLS) {
-  lappend skew_buffers [insert_buffer -buffer_cell $cell -load_pins $skew_pins -load_pins_on_diff_nets \
-                          -location $skew_location -buffer_name eco_clock_delay -net_name eco_clock_delay]
-}
-foreach buffer $skew_buffers {
+for {set group 0} {$group < $skew_groups} {incr group} {
+  set first [expr {$group * $skew_count / $skew_groups}]
+  set last [expr {($group + 1) * $skew_count / $skew_groups - 1}]
+  set members [lrange $skew_entries $first $last]
+  set group_x [expr {[tcl::mathop::+ {*}[lmap entry $members {lindex $entry 1}]] / [llength $members]}]
+  set group_y [expr {[tcl::mathop::+ {*}[lmap entry $members {lindex $entry 2}]] / [llength $members]}]
+  set buffer [insert_buffer -buffer_cell $::env(SKEW_CELL) -load_pins [lmap entry $members {lindex $entry 0}] \
+                -load_pins_on_diff_nets -location [list $group_x $group_y] \
+                -buffer_name eco_clock_delay_$group -net_name eco_clock_delay_$group]
   $buffer setDoNotTouch 1
+  lappend skew_buffers $buffer
+  puts "clock delay cell [$buffer getName] at [format %.1f $group_x] [format %.1f $group_y] um ahead of [llength $members] registers"
 }
-puts "clock delay cells: [llength $skew_buffers] ahead of [llength $skew_pins] registers"
+puts "clock delay cells: [llength $skew_buffers] ahead of [llength $skew_pins] registers, at most $skew_fanout each"
 
 # Legalize the new cells alone
 detailed_placement -max_displacement {400 100}
