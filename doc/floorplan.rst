@@ -303,7 +303,7 @@ item                                       value
 groups                                     45
 cells                                      405
 cell area                                  7,103.4 um2
-top's logic area (standard cells, no fill) 550,242.2 um2
+top's logic area (standard cells, no fill) 550,251.3 um2
 share                                      1.29%
 farthest logic cell from a group           204.8 um
 =========================================  ====================
