@@ -61,7 +61,10 @@ $(PD_ECO)/6_final.odb: $(PD_TOP)/6_final.odb $(PD_ECO)/cone.tcl flow/eco/eco.tcl
                        flow/eco/pad_straps.tcl flow/top/corners.tcl flow/top/finish.tcl $(FLOW_COMMON)
 	$(ECO_ENV) $(PNR_RUN) flow/eco/eco.tcl 2>&1 | tee $(PD_ECO)/6_eco.log
 
+# The stage writes these with the database. The recipe makes make read their
+# dates again after a new route, so that the GDS and the views follow it.
 $(PD_ECO)/6_final.def $(PD_ECO)/6_final.v: $(PD_ECO)/6_final.odb
+	@test ! $< -nt $@ || { echo "FAIL: $< is newer than $@"; exit 1; }
 
 route-eco: $(PD_ECO)/6_final.odb
 

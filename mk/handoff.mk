@@ -32,6 +32,7 @@ endef
 
 # The chip's netlist comes out of its ECO with the final database
 $(PD_TOP)/6_final.v: $(PD_TOP)/6_final.odb
+	@test ! $< -nt $@ || { echo "FAIL: $< is newer than $@"; exit 1; }
 
 # Chip GDS and netlist, from the release 1.1 ECO of the release 1.0 layout
 HANDOFF_TOP ?= $(PD_ECO)
