@@ -38,6 +38,7 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation - unannotated]} {
   exit 1
 }
 set pad_side {}
+set open_outputs {}
 set missed {}
 set listing 0
 foreach line [split $annotation "\n"] {
@@ -58,15 +59,21 @@ foreach line [split $annotation "\n"] {
   } elseif {[regexp {^(.*)/pad$} $driver - cell]
             && [string match "sg13g2_IOPad*" [get_property [get_cells $cell] ref_name]]} {
     lappend pad_side $driver
+  } elseif {[llength [get_pins -quiet $driver]] == 1
+            && [llength [get_nets -quiet -of_objects [get_pins $driver]]] == 0} {
+    # An output left open, such as a spare cell's, drives no wire
+    lappend open_outputs $driver
   } else {
     lappend missed $driver
   }
 }
-if {[llength $pad_side] + [llength $missed] != $unannotated} {
-  puts "FAIL: $unannotated unannotated drivers counted, [expr {[llength $pad_side] + [llength $missed]}] listed"
+set listed [expr {[llength $pad_side] + [llength $open_outputs] + [llength $missed]}]
+if {$listed != $unannotated} {
+  puts "FAIL: $unannotated unannotated drivers counted, $listed listed"
   exit 1
 }
 puts "pad-side nets without parasitics (bond pad metal): [llength $pad_side]"
+puts "open outputs without a net (spare cells): [llength $open_outputs]"
 if {$::env(PARASITICS) eq "estimated"} {
   puts "note: wires are estimated from the placement, so these are not sign-off figures"
 } elseif {[llength $missed] > 0} {
