@@ -236,15 +236,48 @@ Liberty, a Liberty with an unparsable line, a 20 pF load outside the
 Liberty tables, and, in a first version, on the Tcl loop that closes the
 activity file, which it now takes as the end of the table.
 
+In the release 1.1 ECO
+----------------------
+
+The release 1.1 ECO stage sources ``flow/eco/pad_straps.tcl`` on the
+release 1.0 database before its routing, so the chip's fill is drawn after
+the straps. The ECO's whole sign-off (runs/eco.rst) passed its DRC (3 of 3)
+and LVS (26 of 26) with the straps. Its power solver and ``make
+checks-eco`` give:
+
+=====  ======  ==================  ==================
+pad    net     sign-off 1.0 (mA)   sign-off 1.1 (mA)
+=====  ======  ==================  ==================
+15     VDD     10.65               8.74
+24     VDD     4.47                7.27
+41     VDD     13.65               6.64
+43     VDD     3.65                3.09
+45     VDD     0.06                2.45
+48     VDD     0.04                2.87
+52     VDD     5.02                6.32
+16     VSS     7.07                5.24
+23     VSS     4.68                9.53
+40     VSS     13.02               5.70
+42     VSS     7.19                1.74
+44     VSS     0.91                4.48
+49     VSS     0.07                4.53
+51     VSS     4.52                7.08
+=====  ======  ==================  ==================
+
+The worst static drop of the chip fell from 5.47 to 3.15 mV (0.46% to
+0.26% of 1.20 V, the sign-off's ``ir`` figure), and over both levels from
+0.38% to 0.27% on ``VDD`` and from 0.48% to 0.28% on ``VSS``. Pad 42
+carries the least (1.74 mA); it lies at the east row's north end, between
+pads 40 and 44, which now share its load.
+
 Not checked
 -----------
 
-* The kit's KLayout DRC and LVS and a whole sign-off were not run on the
-  ECO'd layout. The router's rule check covers the LEF rules only. The
-  chip's metal fill must be drawn after the straps, as the GDS stage does
-  when the snippet runs in the ECO stage before its routing.
-* The ECO is not in the release 1.0 layout or in ``flow/``, and the
-  hand-off table of core pad currents is that of release 1.0.
+* The trial copies above were judged by the router's checks alone. The
+  straps' DRC and LVS were judged in the release 1.1 ECO's whole sign-off
+  (above).
+* The release 1.0 layout does not contain the straps; release 1.1's
+  does.
 * The router's solver result was not compared pin by pin with the
   sign-off's, only through the pad split and the drops above.
 * The I/O figures are estimates from Liberty. No package or bond wire
