@@ -297,18 +297,22 @@ at the logic cell farthest from every group until none is more than 200 um
 from one. Each site then moves to the 20 um bin with the most free area
 within 40 um, so that the legalizer keeps the group together.
 
-=========================================  ====================
-item                                       value
-=========================================  ====================
-groups                                     45
-cells                                      405
-cell area                                  7,103.4 um2
-top's logic area (standard cells, no fill) 550,251.3 um2
-share                                      1.29%
-farthest logic cell from a group           204.8 um
-=========================================  ====================
+===========================================  ==============
+item                                         value
+===========================================  ==============
+groups                                       45
+cells                                        405
+cell area                                    7,103.4 um2
+top's logic area (standard cells, no fill)   550,251.3 um2
+share                                        1.29%
+farthest logic cell from a group             204.8 um
+===========================================  ==============
 
 The figures are those of ``make route-eco`` (build/pd/elbe_trk_eco/reports/eco_spares.txt).
+With the spares and the ECO's cells, the standard cells of every level and
+the SRAMs take 56.1% of the core (``make checks-eco``), 0.2 points above
+release 1.0's 55.9% and within one point of the specification's 56%; the
+die is unchanged.
 The share is above the planned 1% because the top's logic is spread over the
 centre strip, the west strip and the channels of the SRAM column, and a
 reach of about 200 um takes 45 groups. Each group lies inside one of the
