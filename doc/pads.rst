@@ -304,9 +304,9 @@ launching side, early on the capturing side), and the clock uncertainty is
 
 These budgets are a plan. The flat slack that the routed chip reaches on
 each of them, with the extracted parasitics of both levels at the slow and
-fast corners, is in the table at the end of this document
-(`Flat slack of each interface`_), which ``make interface-table`` writes
-from ``make flat-timing``.
+fast corners, is in the tables at the end of this document (sections Flat
+slack of each interface, one for each release), which ``make
+interface-table`` writes from ``make flat-timing``.
 
 Sample bus
 ~~~~~~~~~~
@@ -506,4 +506,9 @@ The board driver gives a transition of about 0.4 ns (slow) and 0.2 ns (fast)
 at the input pad. The output pad sees about 0.5 ns (slow) and 0.2 ns (fast)
 at ``c2p``.
 
+The first table below is release 1.0's flat slack (``make checks``), the
+second release 1.1's on the ECO's layout (``make checks-eco``).
+
 .. include:: interface_timing.rst
+
+.. include:: interface_timing_eco.rst
