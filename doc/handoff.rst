@@ -13,20 +13,21 @@ you see at the pins and registers is in the Elbe-TRK interface.
 Release
 -------
 
-Release 1.0 was built in a fresh clone of the repository with an empty
-build folder. ``make handoff-views`` built both levels from the RTL to GDS
-at the Makefile's thread counts, those at which the layouts were made (4,
-and 6 for the chip's router), and ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` then ran the
-sign-off command with its release bars on each level, the project's own
-checks, the stricter antenna deck and ``make handoff`` on that build
-(runs/release.rst, the Elbe-TRK release notes). The GDS is written without
-dates, and the release build repeated the chip's final GDS and every
-committed view byte for byte: its manifest equals ``handoff/MANIFEST``.
+These notes are for release 1.1. It is release 1.0's chip with one
+functional change made as an ECO on the signed-off layout: the FLL's
+ESHIFT field is two's complement, so that a host can set a loop gain that
+pulls a track in within its first burst (Elbe-TRK release notes, section
+Release 1.1; Elbe-TRK specification, section Loop gain). The same ECO adds
+45 spare cell groups and straps from the core ring to the north and south
+core supply pads. The lane (``trk_lane``) is release 1.0's, byte for byte.
+
+@@RELEASE_RUN@@
 
 =======================  ==============================================
 item                     value
 =======================  ==============================================
-commit                   ``87fef87fc1056e7836a382920ce585bf23207bc2``
+release 1.1 commit       @@COMMIT@@
+release 1.0 commit       ``87fef87fc1056e7836a382920ce585bf23207bc2``
 make targets             ``make handoff-views``, then ``make signoff
                          THREADS=8 SIGNOFF_FLAGS=--release``
 sign-off command         signoff 1.6d
@@ -34,6 +35,15 @@ tool versions            implementation tools as listed in
                          ``tools/README.rst``, section Versions;
                          OpenROAD 26Q2, KLayout 0.30.8, Verilator 5.046
 =======================  ==============================================
+
+Release 1.0 is rebuilt from the release 1.1 checkout as well: the frozen
+design and its scripts are as released, ``make gds-top`` writes the release
+1.0 chip GDS with the SHA-256 of release 1.0's manifest
+(``f275f4828b0c2e35fbce...``), and ``signoff/elbe_trk.toml`` signs it off.
+That configuration now compares only the lane's committed views, since the
+committed chip views are 1.1's. A checkout of commit ``87fef87`` with
+``make handoff-views`` and ``make signoff`` delivers release 1.0's
+hand-off, as its release run did (runs/release.rst).
 
 The implementation tools, their versions and the step that each of them
 runs are listed in ``tools/README.rst``.
@@ -59,7 +69,8 @@ lane Liberty                       timing view at each of the three corners
 lane netlist                       routed netlist of ``trk_lane``
 pad list                           pad number, pin, direction, side and instance of all 56 pads
 bonding diagram                    pad to lead bonds (pad *n* is bonded to lead *n*) on the
-                                   assumed 8 x 8 mm QFN, with each wire's length and angle
+                                   recommended 7 x 7 mm QFN at 0.4 mm pitch (assumed), with
+                                   each wire's length and angle in a table of its own
 interface budget table             each interface's budget and its flat slack at both corners
 sign-off reports                   the whole sign-off report of each level
 scan description                   chains, their ports, lengths and the order of segments
@@ -75,28 +86,120 @@ the PDK.
 Sign-off state
 --------------
 
-Both levels pass the sign-off command's release bars on the release build,
-and the pending list is empty. The chip's sixth whole run had signed off
-the same final GDS before (runs/signoff_top.rst).
+The lane, the release 1.0 chip and the release 1.1 ECO pass the sign-off
+command's release bars, and the pending list is empty. @@SIGNOFF_RUNS@@
 
 ============================  ======================================  ================================
-figure                        result                                  run
+figure                        release 1.1                             run
 ============================  ======================================  ================================
-lane, release sign-off        SIGNOFF PASS, 29 checks                 release run (runs/release.rst)
-chip, release sign-off        SIGNOFF PASS, 33 checks                  release run (runs/release.rst)
-chip, sixth whole run         SIGNOFF PASS, 32 checks                 runs/signoff_top.rst
-setup slack, core clock       lane +1.028 ns, chip +0.178 ns          release run, both levels
-hold slack, fast corner       lane +0.050 ns, chip +0.069 ns          release run, both levels
-flat timing, all levels       setup +0.177 ns, hold +0.069 ns          release run, ``make checks``
-DRC and LVS                   clean at both levels                    release run, both levels
-stricter antenna deck         no marker in 31 rules                    release run
-power, workload, typical      chip 44.79 mW, each lane 3.886 mW       release run, both levels
+lane, release sign-off        SIGNOFF PASS, 29 checks                 @@RUN_LANE@@
+release 1.0 chip, release     SIGNOFF PASS, 33 checks                 @@RUN_TOP@@
+sign-off
+ECO chip, release sign-off    SIGNOFF PASS, 34 checks                 @@RUN_ECO@@
+ECO goals                     cells added 1,114 (at most 1,900),      ECO sign-off
+                              removed 523 (600), moved 0 (0),
+                              nets rerouted 1,606 (2,000)
+setup slack, core clock       lane +1.028 ns, chip +0.178 ns;         both sign-offs
+                              ECO paths +0.297 ns
+hold slack, fast corner       lane +0.050 ns, chip +0.069 ns          both sign-offs
+flat timing, all levels       setup +0.177 ns, hold +0.070 ns         ``make checks-eco``
+DRC and LVS                   clean at both levels                    both sign-offs
+stricter antenna deck         no marker in 31 rules                   ``make antenna-strict-eco``
+power, workload, typical      chip 44.81 mW, each lane 3.886 mW       both sign-offs
+static IR drop, both levels   0.27% VDD, 0.28% VSS                    ``make checks-eco``
 ============================  ======================================  ================================
+
+Release 1.0's figures are in the Elbe-TRK release notes; runs/eco.rst sets
+the two side by side.
 
 Note that the chip's DRC treats the lane, the SRAMs, the pad cells and the
 bond pads as black boxes. The lane is checked in its own run, and 747
 markers where a bond pad meets its I/O cell fall inside those boxes and
 are not counted.
+
+Spare cells
+-----------
+
+From release 1.1 on, the chip's core carries 45 spare cell groups for a
+later fix in the metal layers alone. The lanes carry none. Each group is
+named ``spare_N`` (N = 0 to 44) and holds nine cells, named
+``spare_N_ROLE``:
+
+========  ================  =========================================
+role      cell              connection
+========  ================  =========================================
+``ff0``   sg13g2_dfrbpq_1   D, CLK and RESET_B tied low, Q open
+``ff1``   sg13g2_dfrbpq_1   D, CLK and RESET_B tied low, Q open
+``nand``  sg13g2_nand2_1    inputs tied low, output open
+``nor``   sg13g2_nor2_1     inputs tied low, output open
+``inv0``  sg13g2_inv_1      input tied low, output open
+``inv1``  sg13g2_inv_1      input tied low, output open
+``mux``   sg13g2_mux2_1     inputs and select tied low, output open
+``aoi``   sg13g2_a21oi_1    inputs tied low, output open
+``tie``   sg13g2_tielo      drives every input of the group
+========  ================  =========================================
+
+The 405 cells have 7,103.4 um2 of area, 1.29% of the top's logic, and are
+on no scan chain. Every point of the top's logic lies within 204.8 um of a
+group. To use a spare cell, cut its input from the group's tie net and
+connect it in the metal layers; the flip-flops are held in reset until
+their RESET_B is connected. The table gives the span of each group's cell
+origins in the chip's coordinates and the distance from its tie cell to
+its farthest cell. It is written by ``make spare-table``
+(``scripts/spare_table.py``) from the ECO stage's spare report.
+
+========  ======================  ======================  ===========================
+group     x of cell origins (um)  y of cell origins (um)  farthest cell from tie (um)
+========  ======================  ======================  ===========================
+spare_0   367.7 to 396.5          529.2 to 536.8          29.0
+spare_1   381.1 to 396.5          888.3 to 922.3          22.9
+spare_2   363.8 to 396.5          979.0 to 1122.7         138.2
+spare_3   366.2 to 396.5          1447.7 to 1455.3        29.8
+spare_4   362.9 to 396.5          1791.7 to 1799.3        34.4
+spare_5   366.2 to 396.5          2048.8 to 2056.3        30.5
+spare_6   901.0 to 968.2          487.6 to 533.0          47.4
+spare_7   948.0 to 987.4          752.2 to 752.2          39.4
+spare_8   927.8 to 967.2          1171.8 to 1171.8        39.4
+spare_9   948.0 to 987.4          1470.4 to 1474.2        39.4
+spare_10  927.8 to 969.1          1772.8 to 1776.6        41.3
+spare_11  888.0 to 927.4          2090.3 to 2094.1        39.5
+spare_12  1107.8 to 1144.3        548.1 to 559.4          36.7
+spare_13  1206.2 to 1243.2        786.2 to 801.4          38.2
+spare_14  1144.3 to 1192.3        1107.5 to 1115.1        48.1
+spare_15  1167.8 to 1209.6        1447.7 to 1455.3        41.8
+spare_16  1206.7 to 1241.8        1712.3 to 1738.8        36.9
+spare_17  1227.8 to 1267.2        2033.6 to 2033.6        39.4
+spare_18  1527.8 to 1567.2        653.9 to 653.9          39.4
+spare_19  1486.6 to 1536.5        869.4 to 895.9          50.1
+spare_20  1467.8 to 1508.2        1232.3 to 1239.8        40.3
+spare_21  1447.7 to 1496.6        1489.3 to 1496.9        49.5
+spare_22  1474.6 to 1557.1        1761.5 to 1772.8        82.6
+spare_23  1488.0 to 1527.4        1973.2 to 1973.2        39.4
+spare_24  1807.7 to 1847.0        631.3 to 631.3          39.4
+spare_25  1767.8 to 1807.2        873.2 to 873.2          39.4
+spare_26  1802.9 to 1872.0        1118.9 to 1145.3        40.9
+spare_27  1807.7 to 1855.7        1496.9 to 1508.2        48.0
+spare_28  1767.8 to 1807.2        1753.9 to 1753.9        39.4
+spare_29  1788.0 to 1827.4        1973.2 to 1976.9        39.5
+spare_30  2098.1 to 2115.4        548.1 to 555.7          10.8
+spare_31  2047.7 to 2087.0        873.2 to 873.2          39.4
+spare_32  2040.5 to 2086.6        1145.3 to 1285.2        136.3
+spare_33  2047.7 to 2087.0        1496.9 to 1496.9        39.4
+spare_34  2047.7 to 2087.0        1772.8 to 1772.8        39.4
+spare_35  2047.7 to 2087.0        1973.2 to 1973.2        39.4
+spare_36  687.8 to 727.2          933.7 to 933.7          39.4
+spare_37  648.0 to 687.4          1530.9 to 1534.7        39.4
+spare_38  1008.0 to 1047.4        971.5 to 971.5          39.4
+spare_39  1587.4 to 1630.1        1330.6 to 1338.1        42.7
+spare_40  1227.8 to 1267.2        370.4 to 374.2          39.4
+spare_41  1608.0 to 1647.4        1077.3 to 1077.3        39.4
+spare_42  1608.0 to 1646.4        1512.0 to 1534.7        38.4
+spare_43  1284.5 to 1324.8        986.6 to 1020.6         41.3
+spare_44  1267.7 to 1307.0        1307.9 to 1323.0        39.4
+========  ======================  ======================  ===========================
+
+The placement of the groups is described, with a picture, in the Elbe-TRK
+floorplan, section Spare cells.
 
 Operating modes
 ---------------
@@ -194,13 +297,17 @@ SPI output (``spi_miso``)  valid 25 ns before the sampling ``spi_sclk``    hold,
                            rise, 0 ns min
 ``irq``, ``status[1:0]``   asynchronous, 20 ns from register to pad        max, slow +14.004 ns
 scan inputs                10 ns max, 0 ns min after ``clk`` rise          ``scan_en`` hold, fast
-                                                                           +0.182 ns
-scan outputs               valid 10 ns before ``clk`` rise, 0 ns min       hold, fast +2.661 ns
+                                                                           +0.161 ns
+scan outputs               valid 10 ns before ``clk`` rise, 0 ns min       hold, fast +2.662 ns
 ``rst_n``, ``pps``         asynchronous, through synchronizers             not timed
 =========================  ==============================================  ========================
 
-The flat slacks are those of ``make checks`` in the release run, the same
-as after the chip's fifth whole run (runs/flat_timing.rst). Every output pad is sg13g2_IOPadOut16mA,
+The flat slacks are those of ``make checks-eco`` on the release 1.1 layout
+(its table in doc/interface_timing_eco.rst; release 1.0's is
+doc/interface_timing.rst). Against release 1.0, the hold slack of
+``scan_en`` fell from +0.182 to +0.161 ns, 0.001 ns above its budget (its
+other rows moved by 0.063 ns at most), and the other interfaces' rows moved
+by 0.005 ns at most. Every output pad is sg13g2_IOPadOut16mA,
 whose rising delay into 10 pF is 4.46 ns at the slow corner. The pads are
 timed with the kit's I/O Liberty at 3.0 V (slow) and 3.6 V (fast) on
 ``IOVDD``.
@@ -216,44 +323,40 @@ sg13g2_IOPadVdd and sg13g2_IOPadVss. The project therefore rates each core
 supply pad at its core-side supply pin, 70 um of TopMetal1 at the
 technology LEF's 15 mA/um, which gives 1,050 mA. The currents below come
 from the sign-off power solver at the typical corner (1.20 V) with the
-workload's activity, in the chip's last whole sign-off run, and were read
-by ``scripts/current_density.py`` as ``make current-density`` runs it. The
-largest, 13.65 mA, is the one that runs/flat_timing.rst records.
+workload's activity, in the sign-off runs of the release 1.0 chip and of
+the release 1.1 ECO on the working build, and were read by
+``scripts/current_density.py`` as ``make current-density`` (``make
+checks`` and ``make checks-eco``) runs it.
 
-=====  ========  ===============  ============  ===========
-pad    supply    instance         current (mA)  rating (mA)
-=====  ========  ===============  ============  ===========
-15     VDD       u_pad_vdd_0      10.65         1,050
-16     VSS       u_pad_vss_0      7.07          1,050
-23     VSS       u_pad_vss_1      4.68          1,050
-24     VDD       u_pad_vdd_1      4.47          1,050
-40     VSS       u_pad_vss_2      13.02         1,050
-41     VDD       u_pad_vdd_2      13.65         1,050
-42     VSS       u_pad_vss_3      7.19          1,050
-43     VDD       u_pad_vdd_3      3.65          1,050
-44     VSS       u_pad_vss_4      0.91          1,050
-45     VDD       u_pad_vdd_4      0.06          1,050
-48     VDD       u_pad_vdd_5      0.04          1,050
-49     VSS       u_pad_vss_5      0.07          1,050
-51     VSS       u_pad_vss_6      4.52          1,050
-52     VDD       u_pad_vdd_6      5.02          1,050
-=====  ========  ===============  ============  ===========
+=====  ========  ===============  =================  =================  ===========
+pad    supply    instance         release 1.0 (mA)   release 1.1 (mA)   rating (mA)
+=====  ========  ===============  =================  =================  ===========
+15     VDD       u_pad_vdd_0      10.65              8.74               1,050
+16     VSS       u_pad_vss_0      7.07               5.24               1,050
+23     VSS       u_pad_vss_1      4.68               9.53               1,050
+24     VDD       u_pad_vdd_1      4.47               7.27               1,050
+40     VSS       u_pad_vss_2      13.02              5.70               1,050
+41     VDD       u_pad_vdd_2      13.65              6.64               1,050
+42     VSS       u_pad_vss_3      7.19               1.74               1,050
+43     VDD       u_pad_vdd_3      3.65               3.09               1,050
+44     VSS       u_pad_vss_4      0.91               4.48               1,050
+45     VDD       u_pad_vdd_4      0.06               2.45               1,050
+48     VDD       u_pad_vdd_5      0.04               2.87               1,050
+49     VSS       u_pad_vss_5      0.07               4.53               1,050
+51     VSS       u_pad_vss_6      4.52               7.08               1,050
+52     VDD       u_pad_vdd_6      5.02               6.32               1,050
+=====  ========  ===============  =================  =================  ===========
 
-Pads 45, 48 and 49 carry less than 0.1 mA each because the release 1.0
-layout joins the core ring to the pad cells' supply rails on the east and
-west rows only. On the north and south rows there is no strap between ring
-and pads, so a supply pad there reaches the core only along the pad ring's
-own rails, around a corner to the first strap of the east or west row.
-The supply pads at the ends of the north row (43 and 44 in the east, 51
-and 52 in the west) lie between the others and those corners and carry
-what the row delivers. The rail between them has almost no voltage along
-it to drive current out of pads 45, 48 and 49. Every pad
-stays far below its rating, but only four of the seven core pairs share the
-load. An ECO that adds a strap from the core ring to each of the 11 core
-supply pads of the north and south rows is recorded in
-runs/supply_pads.rst. In the router's own power solver it spreads the
-``VDD`` pad currents over 1.9 to 8.4 mA. The release 1.0 layout does not
-contain it.
+In release 1.0, pads 45, 48 and 49 carried less than 0.1 mA each, because
+that layout joins the core ring to the pad cells' supply rails on the east
+and west rows only. On the north and south rows there was no strap between
+ring and pads, so a supply pad there reached the core only along the pad
+ring's own rails, around a corner to the first strap of the east or west
+row (runs/supply_pads.rst). The release 1.1 ECO adds a strap from the core
+ring to each of the 11 core supply pads of the north and south rows. Every
+core pad now carries 1.7 to 9.5 mA, and the static drop over both levels
+fell from 0.38% to 0.27% on ``VDD`` and from 0.48% to 0.28% on ``VSS``.
+Every pad stays far below its rating.
 
 The I/O supply pads are not in the power solver's model. The table below
 gives the current of each I/O pair from ``make io-supply``
@@ -308,8 +411,9 @@ Each of these is written down where it is measured.
 * The 747 markers of the kit's recommended Pad.fR rules where a bond pad
   meets its I/O cell lie inside the sign-off's black boxes and are not
   judged; their causes are in runs/pad_junction.rst.
-* The package is assumed (a common 56-lead QFN, 8 x 8 mm), so the bond
-  wire lengths and angles of the bonding diagram are estimates. Against
+* The package is assumed, so the bond wire lengths and angles of the
+  bonding diagram are estimates. The hand-off's diagram is drawn on the
+  recommended 7 x 7 mm body. On the 8 x 8 mm body of release 1.0, against
   assumed limits for gold ball bonding (3.0 mm long, 45 degrees from the
   pad normal), the 16 wires nearest the corners are too long on that body
   (3.20 to 3.46 mm). A 7 x 7 mm body at 0.4 mm lead pitch keeps every wire
@@ -318,8 +422,18 @@ Each of these is written down where it is measured.
 * The check of a scan read against a track in flight at evaluation time
   cannot be seen at the pins and rests on a k-induction run whose copy is
   not in the repository (tb/README.rst).
-* The FLL's largest correction is about 19 Hz a dump, so a burst removes
-  only about half of its start error.
+* At release 1.1's recommended FLL setting (``FLL_CFG`` = 0xFFC01F1F) the
+  basic case's first bursts remove 94.4% and 91.9% of their start errors
+  without noise, but over other stimulus draws the removal ranges from 61%
+  to 95% (mean 81%). With the basic case's noise, the median end error of
+  the later bursts is 2.44 Hz on the case's own draw against 1.62 Hz at
+  release 1.0's setting, a miss of the aim that it be no worse; over 24
+  draws it averages 5.65 Hz against 6.21 Hz. A larger gain leaves more
+  noise in each measurement (Elbe-TRK specification, section Loop gain).
+* The spare cells take 1.29% of the top's logic against the planned 1%,
+  four groups are spread over 50 to 138 um, and the lane has none.
+* The core clock tree is release 1.0's, with 0.655 ns of skew across the
+  levels; the trial of a new tree is in runs/clock_skew.rst.
 * A lane is taken 1,024 samples before its burst.
 * A saturated history offset is reached by the model's tests alone.
 * Mutants that no test at the pins can show are explained in

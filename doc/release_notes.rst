@@ -1,6 +1,159 @@
 Elbe-TRK release notes
 ======================
 
+Release 1.1
+-----------
+
+=======================  ======================================================
+item                     value
+=======================  ======================================================
+commit                   @@COMMIT@@
+change                   FLL loop gain: ESHIFT of ``FLL_CFG`` is two's
+                         complement, so the gain reaches 2^16 times release
+                         1.0's; an ECO on the release 1.0 routed chip
+ECO stage                ``make route-eco gds-eco`` on
+                         ``build/pd/elbe_trk/6_final.odb`` (runs/eco.rst)
+lane                     unchanged: its GDS, LEF, Liberty and netlist have
+                         release 1.0's SHA-256
+release run              @@RUN@@
+=======================  ======================================================
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's largest FLL setting (K1 = 255, KF = 15, ESHIFT = 0) corrects
+about 15% of the frequency error in each pilot dump of the basic case, so a
+burst removed only about half of its start error and a track's first
+measurement was about 15 Hz off. From release 1.1 on, ESHIFT 16 to 31 shift
+the error left by 1 to 16 bits (Elbe-TRK specification, section Loop gain,
+which also gives the largest stable gain as a function of the dump
+amplitude and ``M``). Settings with ESHIFT 0 to 15 give release 1.0's
+results. The recommended setting for the basic case is ``FLL_CFG`` =
+0xFFC01F1F (K1 192, KF 15, KR 1, K2 255, ESHIFT 31).
+
+* The ``pull_in`` case plays the basic case's stimulus without noise at the
+  recommended setting. Its first bursts remove 94.4% of the +40 Hz and 91.9%
+  of the -30 Hz start error (at least 90% required by the case's generator
+  and by the bench's ``+test=pull_in``).
+* With the basic case's noise the first-burst end errors are +7.0 Hz and
+  -10.4 Hz, against release 1.0's +16.7 Hz and -14.3 Hz (Elbe-TRK reference
+  model, section Loop convergence).
+* The model's tests run the recommended setting and twice the largest
+  stable gain, which converges and then does not, as the specification
+  predicts; the rate path and release 1.0's cases are unchanged.
+
+The RTL, model, cases and bench change as patches (``eco/``) applied to a
+copy of the frozen sources. The frozen design and its scripts are as
+released, so ``make`` still rebuilds release 1.0.
+
+The ECO also carries 45 spare cell groups (405 cells, 1.29% of the top's
+logic, every logic cell within 204.8 um of a group; Elbe-TRK floorplan,
+section Spare cells) and straps from the core ring to the 11 core supply
+pads of the north and south rows (runs/supply_pads.rst).
+
+ECO report
+~~~~~~~~~~
+
+The full report is runs/eco.rst. Figures of the ECO's whole sign-off and
+``make checks-eco`` on the working build, beside release 1.0's release
+figures:
+
+==============================  ======================  ======================
+figure                          release 1.0             release 1.1
+==============================  ======================  ======================
+cells added / removed           --                      1,114 / 523 (goals at
+                                                        most 1,900 / 600)
+cells moved / resized           --                      0 / 0 (goal at most 0
+                                                        moved)
+nets rerouted                   --                      1,606 (goal at most
+                                                        2,000)
+setup slack, slow corner        +0.178 ns               +0.178 ns (ECO paths
+                                                        +0.297 ns)
+hold slack, fast corner         +0.069 ns               +0.069 ns
+core clock skew, slow corner    0.655 ns                0.657 ns
+utilization, all levels         55.9%                   56.1%
+power, workload, typical        44.79 mW                44.81 mW
+static IR drop, both levels     0.38% VDD, 0.48% VSS    0.27% VDD, 0.28% VSS
+die                             6,148,812.9 um2         6,148,812.9 um2
+==============================  ======================  ======================
+
+The ECO took three whole sign-off runs. The first missed setup by 0.218 ns
+on the new cones, the second failed the fanout and clock slew limits on
+one clock delay buffer, and the third passed; runs/eco.rst gives each
+run's cause and fix.
+
+Sign-off of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+@@SIGNOFF@@
+
+Manifest
+~~~~~~~~
+
+``handoff/MANIFEST`` names the build inputs by the SHA-256 of their content
+(its ``inputs`` line) and every hand-off view with its SHA-256. The chip's
+GDS and netlist are the ECO's. The lane's GDS, LEF, three Liberty views and
+netlist, the pad list, the scan description and both SDC files have the
+SHA-256 that release 1.0's manifest gives them. ``make manifest-check``
+holds the committed manifest to the checkout, and CI runs it.
+
+What 1.1 closes
+~~~~~~~~~~~~~~~
+
+* The FLL's gain range: a track is pulled in within its first burst at the
+  recommended setting (94.4% and 91.9% of the start error without noise).
+* Spare cells in the chip's core for later metal-only fixes, listed in the
+  Elbe-TRK hand-off notes, section Spare cells.
+* The north and south core supply pads join the core ring through straps
+  of their own (runs/supply_pads.rst); the hand-off notes give the pad
+  currents of release 1.1.
+* The I/O supply currents of each ``IOVDD``/``IOVSS`` pair, in the
+  hand-off notes, section Supply pads.
+* Bond wires judged against stated limits; a 7 x 7 mm body keeps all 56
+  wires within them and is the recommended package (runs/bond_wires.rst).
+* What sets the core clock skew, with a trial of the chip's tree
+  (runs/clock_skew.rst).
+* The hand-off manifest names its build inputs by content, so a commit of
+  documents alone leaves it valid (runs/manifest_inputs.rst). A release is
+  named by its commit; the repository holds no tag.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+* For the basic case's own noise draw (seed 1011) the median end error of
+  the later bursts is 2.44 Hz at the recommended setting against 1.62 Hz at
+  release 1.0's, a miss of the aim that the median be no worse. Over 24
+  seeds the median averages 5.65 Hz against 6.21 Hz. The spread of the end
+  error grows with the gain (first-burst SD 9.2 Hz against 5.8 Hz on the
+  +40 Hz track).
+* The 90% pull-in holds for the basic case's stimulus. Over 16 other
+  stimulus draws without noise the first burst removes 61% to 95% at the
+  recommended setting, with a mean of 81%, because the sample rounding and
+  the sine table leave a phase error that depends on the draw.
+* The spare share is 1.29% of the top's logic, above the planned 1%,
+  because a reach of about 200 um over the spread logic takes 45 groups.
+  In four groups the legalizer spread the cells over 50 to 138 um. The
+  lane has no spare cells.
+* The core clock tree is release 1.0's. A trial tree would cut the spread
+  and raise the worst setup slack (runs/clock_skew.rst), but the frozen
+  scripts stay as released.
+* The ``scan_en`` hold slack in shift mode at the fast corner fell from
+  +0.182 to +0.161 ns in flat timing, 0.001 ns above its budget
+  (doc/interface_timing_eco.rst).
+* In the release 1.0 chip's make rules the routed DEF has a rule without
+  a recipe, so after a new route make would keep the old GDS until a
+  second run. The ECO's rules were fixed (runs/eco.rst, commit
+  ``b3bcdc1``); the frozen chip's stay as released. A clean build is not
+  affected.
+* Flat timing and the clock report count the spare cells' 360 open
+  outputs apart from missing parasitics; a connected driver without
+  parasitics still fails.
+* ``runs/trials/clock_tree_trial.tcl`` repeats most of the frozen chip's
+  clock tree script with the trial's settings, because the frozen script
+  stays as released.
+* The open items of release 1.0 below that 1.1 does not name as closed
+  stay open.
+
 Release 1.0
 -----------
 
@@ -25,7 +178,7 @@ built both levels again from the RTL to GDS and judged them with the
 sign-off command's release bars.
 
 Sign-off at release
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 =====================================  ==================================================
 check                                  result (release run)
@@ -44,7 +197,7 @@ hand-off (``make handoff``)            views, SPEF, reports and manifests writte
 The check lines of both release runs are in runs/release_excerpt.txt.
 
 Figures
--------
+~~~~~~~
 
 Each figure is that of the release run named; the targets and limits are
 those of the Elbe-TRK specification and the chip's locked limits.
@@ -66,7 +219,7 @@ DRC and LVS                    clean                      clean at both levels  
 =============================  =========================  ======================================  ==============================
 
 Delivered views
----------------
+~~~~~~~~~~~~~~~
 
 ``make handoff`` wrote ``build/handoff/`` and its manifest. The manifest of
 the release build equals the committed ``handoff/MANIFEST``, and the final
@@ -75,7 +228,7 @@ GDS of the chip has the SHA-256 that it names
 byte. The views are described in the Elbe-TRK hand-off notes.
 
 What 1.0 closes
----------------
+~~~~~~~~~~~~~~~
 
 * The function of the Elbe-TRK specification with three correlator lanes,
   tested by the chip bench in all of its runs and by the reference model's
@@ -89,7 +242,7 @@ What 1.0 closes
   and scan description, each generated by a committed script.
 
 What stays open
----------------
+~~~~~~~~~~~~~~~
 
 * The 747 markers of the kit's recommended Pad.fR rules where a bond pad
   meets its I/O cell lie inside the sign-off's black boxes and are not
