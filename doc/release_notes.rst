@@ -7,7 +7,7 @@ Release 1.1
 =======================  ======================================================
 item                     value
 =======================  ======================================================
-commit                   @@COMMIT@@
+commit                   the commit that runs/release_1p1.rst names
 change                   FLL loop gain: ESHIFT of ``FLL_CFG`` is two's
                          complement, so the gain reaches 2^16 times release
                          1.0's; an ECO on the release 1.0 routed chip
@@ -15,7 +15,9 @@ ECO stage                ``make route-eco gds-eco`` on
                          ``build/pd/elbe_trk/6_final.odb`` (runs/eco.rst)
 lane                     unchanged: its GDS, LEF, Liberty and netlist have
                          release 1.0's SHA-256
-release run              @@RUN@@
+release run              ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
+                         in a fresh clone with an empty build folder
+                         (runs/release_1p1.rst)
 =======================  ======================================================
 
 What changed and why
@@ -85,7 +87,22 @@ run's cause and fix.
 Sign-off of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-@@SIGNOFF@@
+=====================================  ==================================================
+check                                  result (working build)
+=====================================  ==================================================
+lane (``trk_lane``), release bars      SIGNOFF PASS, 29 checks
+release 1.0 chip (``elbe_trk``),       SIGNOFF PASS, 33 checks; its GDS has release
+release bars                           1.0's SHA-256
+ECO (``elbe_trk_eco``), release bars   SIGNOFF PASS, 34 checks; rebuilt 10 of 10,
+                                       goals 9 of 9, faults 1 of 1, record 19 of 19
+``make checks-eco``                    8 passed, 0 failed
+stricter antenna deck, ECO's GDS       ANTENNA PASS, no marker in 31 rules
+=====================================  ==================================================
+
+The ECO's main figures were recorded in runs/signoff.csv by sign-off runs
+with ``--record`` on the checks that measure them (commit ``1290cb8``),
+since a release run compares with the record and cannot write it. The
+clean rebuild's results are in runs/release_1p1.rst.
 
 Manifest
 ~~~~~~~~
