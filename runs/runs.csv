@@ -30,3 +30,8 @@ release_lane,release sign-off (clean clone),1.028,0,0.050,,0,184546,9169
 release_top,release sign-off (clean clone),0.178,0,0.069,,0,556861,
 release_flat,flat timing all levels (release make checks),0.177,0,0.069,,,,
 manifest_inputs,hand-off manifest by input content (lock and rebuilt),,,,,,,
+eco_whole1,ECO first whole sign-off (FAIL: slack goals faults),-0.218,,0.069,,0,,
+eco_whole2,ECO second whole sign-off with release bars (FAIL: electrical clocks),0.178,0,0.069,,0,,
+eco_trial_skew,ECO with two clock delay buffers (copy of the build; electrical clocks slack frozen),0.178,0,0.069,,,,
+eco_release_working,ECO whole sign-off with release bars (working build),0.178,0,0.069,,0,565512,37040
+eco_flat,flat timing all levels on the ECO (make checks-eco),0.177,0,0.070,,,,
