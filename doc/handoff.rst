@@ -23,17 +23,19 @@ core supply pads. The lane (``trk_lane``) is release 1.0's, byte for byte.
 
 Release 1.1 was built and signed off in the working build, from an empty
 build folder, and again in a fresh clone with an empty build folder with
-``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` (runs/release_1p1.rst).
+the steps of ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
+(runs/release_1p1.rst).
 The GDS is written without dates, so the views' SHA-256 in
 ``handoff/MANIFEST`` repeat from a clean build.
 
 =======================  ==============================================
 item                     value
 =======================  ==============================================
-release 1.1 commit       the commit that runs/release_1p1.rst names
+release 1.1 commit       ``e02a804``
 release 1.0 commit       ``87fef87fc1056e7836a382920ce585bf23207bc2``
-make targets             ``make handoff-views``, then ``make signoff
-                         THREADS=8 SIGNOFF_FLAGS=--release``
+make targets             ``make handoff-views``, then the steps of
+                         ``make signoff THREADS=8
+                         SIGNOFF_FLAGS=--release``
 sign-off command         signoff 1.6d
 tool versions            implementation tools as listed in
                          ``tools/README.rst``, section Versions;
@@ -96,10 +98,10 @@ command's release bars, and the pending list is empty.
 ============================  ======================================  ================================
 figure                        release 1.1                             run
 ============================  ======================================  ================================
-lane, release sign-off        SIGNOFF PASS, 29 checks                 working build
-release 1.0 chip, release     SIGNOFF PASS, 33 checks                 working build
+lane, release sign-off        SIGNOFF PASS, 29 checks                 release 1.1 run
+release 1.0 chip, release     SIGNOFF PASS, 33 checks                 release 1.1 run
 sign-off
-ECO chip, release sign-off    SIGNOFF PASS, 34 checks                 working build
+ECO chip, release sign-off    SIGNOFF PASS, 34 checks                 release 1.1 run
 ECO goals                     cells added 1,114 (at most 1,900),      ECO sign-off
                               removed 523 (600), moved 0 (0),
                               nets rerouted 1,606 (2,000)

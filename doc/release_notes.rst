@@ -7,7 +7,7 @@ Release 1.1
 =======================  ======================================================
 item                     value
 =======================  ======================================================
-commit                   the commit that runs/release_1p1.rst names
+commit                   ``e02a804``; build inputs those of ``70632e8``
 change                   FLL loop gain: ESHIFT of ``FLL_CFG`` is two's
                          complement, so the gain reaches 2^16 times release
                          1.0's; an ECO on the release 1.0 routed chip
@@ -88,21 +88,27 @@ Sign-off of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 =====================================  ==================================================
-check                                  result (working build)
+check                                  result (release run, fresh clone)
 =====================================  ==================================================
-lane (``trk_lane``), release bars      SIGNOFF PASS, 29 checks
-release 1.0 chip (``elbe_trk``),       SIGNOFF PASS, 33 checks; its GDS has release
-release bars                           1.0's SHA-256
+lane (``trk_lane``), release bars      SIGNOFF PASS, 29 checks; faults 4 of 4, record
+                                       17 of 17
+release 1.0 chip (``elbe_trk``),       SIGNOFF PASS, 33 checks; rebuilt 4 of 4, goals
+release bars                           5 of 5, faults 11 of 11, record 19 of 19; its
+                                       GDS has release 1.0's SHA-256
 ECO (``elbe_trk_eco``), release bars   SIGNOFF PASS, 34 checks; rebuilt 10 of 10,
-                                       goals 9 of 9, faults 1 of 1, record 19 of 19
+                                       frozen 6 of 6, goals 9 of 9, faults 1 of 1,
+                                       record 19 of 19
 ``make checks-eco``                    8 passed, 0 failed
 stricter antenna deck, ECO's GDS       ANTENNA PASS, no marker in 31 rules
+``make handoff``                       MANIFEST equal to the committed one
 =====================================  ==================================================
 
-The ECO's main figures were recorded in runs/signoff.csv by sign-off runs
-with ``--record`` on the checks that measure them (commit ``1290cb8``),
-since a release run compares with the record and cannot write it. The
-clean rebuild's results are in runs/release_1p1.rst.
+The working build, built from an empty build folder, gave the same results
+and the same GDS. The ECO's main figures were recorded in runs/signoff.csv
+by sign-off runs with ``--record`` on the checks that measure them (commit
+``1290cb8``), since a release run compares with the record and cannot
+write it. The release run's steps and check lines are in
+runs/release_1p1.rst and runs/release_1p1_excerpt.txt.
 
 Manifest
 ~~~~~~~~
@@ -168,6 +174,13 @@ What stays open
 * ``runs/trials/clock_tree_trial.tcl`` repeats most of the frozen chip's
   clock tree script with the trial's settings, because the frozen script
   stays as released.
+* The release run was made in the steps of ``make signoff``, not in one
+  command on one commit: the lane's and the release 1.0 chip's sign-offs
+  ran at commit ``b3bcdc1``, whose layout inputs equal the release
+  commit's (runs/release_1p1.rst).
+* The ECO stage's GDS rules and the frozen chip's share their shape
+  (``mk/eco.mk`` and ``mk/top_route.mk``), because the frozen scripts stay
+  as released.
 * The open items of release 1.0 below that 1.1 does not name as closed
   stay open.
 

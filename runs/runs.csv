@@ -35,3 +35,7 @@ eco_whole2,ECO second whole sign-off with release bars (FAIL: electrical clocks)
 eco_trial_skew,ECO with two clock delay buffers (copy of the build; electrical clocks slack frozen),0.178,0,0.069,,,,
 eco_release_working,ECO whole sign-off with release bars (working build),0.178,0,0.069,,0,565512,37040
 eco_flat,flat timing all levels on the ECO (make checks-eco),0.177,0,0.070,,,,
+release11_lane,release 1.1 sign-off (clean clone),1.028,0,0.050,,0,184546,9169
+release11_top10,release 1.1 run: release 1.0 chip sign-off (clean clone),0.178,0,0.069,,0,556861,
+release11_eco,release 1.1 run: ECO sign-off (clean clone),0.178,0,0.069,,0,565512,37040
+release11_flat,flat timing all levels (release 1.1 make checks-eco),0.177,0,0.070,,,,
