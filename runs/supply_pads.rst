@@ -266,9 +266,9 @@ pad    net     sign-off 1.0 (mA)   sign-off 1.1 (mA)
 
 The worst static drop of the chip fell from 5.47 to 3.15 mV (0.46% to
 0.26% of 1.20 V, the sign-off's ``ir`` figure), and over both levels from
-0.38% to 0.27% on ``VDD`` and from 0.48% to 0.28% on ``VSS``. Pad 42
-carries the least (1.74 mA); it lies at the east row's north end, between
-pads 40 and 44, which now share its load.
+0.38% to 0.27% on ``VDD`` and from 0.48% to 0.28% on ``VSS``. Pad 42, at
+the east row's north end, now carries the least (1.74 mA); why it fell
+from 7.19 mA was not examined.
 
 Not checked
 -----------
