@@ -15,9 +15,9 @@ ECO stage                ``make route-eco gds-eco`` on
                          ``build/pd/elbe_trk/6_final.odb`` (runs/eco.rst)
 lane                     unchanged: its GDS, LEF, Liberty and netlist have
                          release 1.0's SHA-256
-release run              ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
-                         in a fresh clone with an empty build folder
-                         (runs/release_1p1.rst)
+release run              the steps of ``make signoff THREADS=8
+                         SIGNOFF_FLAGS=--release`` in a fresh clone with an
+                         empty build folder (runs/release_1p1.rst)
 =======================  ======================================================
 
 What changed and why
@@ -40,8 +40,8 @@ results. The recommended setting for the basic case is ``FLL_CFG`` =
 * With the basic case's noise the first-burst end errors are +7.0 Hz and
   -10.4 Hz, against release 1.0's +16.7 Hz and -14.3 Hz (Elbe-TRK reference
   model, section Loop convergence).
-* The model's tests run the recommended setting and twice the largest
-  stable gain, which converges and then does not, as the specification
+* The model's tests run the recommended setting, which converges, and
+  twice the largest stable gain, which does not, as the specification
   predicts; the rate path and release 1.0's cases are unchanged.
 
 The RTL, model, cases and bench change as patches (``eco/``) applied to a
