@@ -39,3 +39,4 @@ release11_lane,release 1.1 sign-off (clean clone),1.028,0,0.050,,0,184546,9169
 release11_top10,release 1.1 run: release 1.0 chip sign-off (clean clone),0.178,0,0.069,,0,556861,
 release11_eco,release 1.1 run: ECO sign-off (clean clone),0.178,0,0.069,,0,565512,37040
 release11_flat,flat timing all levels (release 1.1 make checks-eco),0.177,0,0.070,,,,
+loop_gain_study,FLL gain study on the basic case (release 1.1 model; 676 runs),,,,,,,
