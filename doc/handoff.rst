@@ -436,6 +436,12 @@ Each of these is written down where it is measured.
   release 1.0's setting, a miss of the aim that it be no worse; over 24
   draws it averages 5.65 Hz against 6.21 Hz. A larger gain leaves more
   noise in each measurement (Elbe-TRK specification, section Loop gain).
+  Release 1.0's 1.62 Hz is the smallest of 48 noise draws, and no setting
+  or pair of settings tried meets both aims on that draw
+  (runs/loop_gain_study.rst).
+* Write ``FLL_CFG`` only while no lane is loaded: the RTL reads it at every
+  dump, the reference model at a lane's load (Elbe-TRK specification,
+  section Frequency-locked loop).
 * The spare cells take 1.29% of the top's logic against the planned 1%,
   four groups are spread over 50 to 138 um, and the lane has none.
 * The core clock tree is release 1.0's, with 0.655 ns of skew across the

@@ -145,10 +145,25 @@ What stays open
 
 * For the basic case's own noise draw (seed 1011) the median end error of
   the later bursts is 2.44 Hz at the recommended setting against 1.62 Hz at
-  release 1.0's, a miss of the aim that the median be no worse. Over 24
-  seeds the median averages 5.65 Hz against 6.21 Hz. The spread of the end
-  error grows with the gain (first-burst SD 9.2 Hz against 5.8 Hz on the
-  +40 Hz track).
+  release 1.0's, a miss of the aim that the median be no worse. The spread
+  of the end error grows with the gain (first-burst SD 9.2 Hz against
+  5.8 Hz on the +40 Hz track). The loop gain study (runs/loop_gain_study.rst,
+  after the release run, on the same model) found that release 1.0's
+  1.62 Hz is the smallest of 48 draws of the case's noise; over those draws
+  the recommended setting averages 5.48 Hz against 5.91 Hz and is no worse
+  on 32. No single ``FLL_CFG`` word of 121 tried, and no pair of an
+  acquisition word for the first bursts and a tracking word after them
+  (146 pairs), meets both the 90% pull-in without noise and 1.62 Hz on the
+  case's draw. The aim as set on one draw cannot be met by the loop gain.
+* With the basic case's noise the error word saturates on 18% of the first
+  bursts' pilot dumps at the recommended setting (ESHIFT 31 doubles the
+  cross product before the 16-bit saturation), so the mean first-burst
+  removal is 67% with noise against 81% without (loop gain study).
+* The RTL's FLL reads ``FLL_CFG`` at every dump; the reference model takes
+  it at a lane's load. The two agree only where the host writes it while no
+  lane is loaded, which every case does and which the Elbe-TRK
+  specification, section Frequency-locked loop, now states as a host rule.
+  Releases 1.0 and 1.1 alike.
 * The 90% pull-in holds for the basic case's stimulus. Over 16 other
   stimulus draws without noise the first burst removes 61% to 95% at the
   recommended setting, with a mean of 81%, because the sample rounding and

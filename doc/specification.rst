@@ -182,6 +182,12 @@ same cycle, the lowest lane index goes first. For a dump ``d`` of lane ``l``:
   configuration register.
 * ``v`` of lane ``l`` becomes ``u``.
 
+The FLL reads ``FLL_CFG`` at every dump, so a write takes effect at the next
+dump of every lane. The reference model takes it with the rest of the
+configuration at a lane's load, so the host writes ``FLL_CFG`` only while no
+lane is loaded; a write while a lane is loaded gives that lane a result that
+the model does not predict.
+
 The correction goes back to the lane, which applies it at the end of its next
 dump (step 4 above). The correction of a burst's last dump is discarded. The
 FLL answers within 6 + ``N_LANES`` core cycles of a request. The shortest dump
@@ -254,9 +260,24 @@ of one dump has 2.2 mrad of noise, and the first-burst end error of the basic
 case's +40 Hz track has a standard deviation of 5.8 Hz at ``G`` = 0.147 and
 9.2 Hz at ``G`` = 0.22. The Cramer-Rao bound of the 5,120-sample pilot is
 about 9.1 Hz rms. A larger gain therefore pulls a track in faster but leaves
-more noise in each measurement. The reference model's notes give the figures
+more noise in each measurement. With ``s`` = -1 the cross product is doubled
+before ``e`` saturates, and with the basic case's noise ``e`` saturates on
+about 18% of the first bursts' pilot dumps, so the mean first-burst removal
+falls from 81% without noise to 67%. At ``s`` = 0 and 1.0's largest setting
+``e`` does not saturate there.
+
+For the basic case's own noise draw the later bursts' median end error is
+2.44 Hz at the recommended setting and 1.62 Hz at release 1.0's largest
+setting. Release 1.0's figure is the smallest of 48 draws of the case's
+noise, and over those draws the recommended setting averages 5.48 Hz against
+5.91 Hz and is no worse on 32 of them. No single setting, and no pair of an
+acquisition setting for a track's first burst and a lower tracking setting
+after it, reaches 1.62 Hz on that draw while removing 90% in the first burst
+without noise: below about the pilot's noise, the end error is set by the
+pilot's length, not by the gain. The reference model's notes give the figures
 for the settings and seeds that were run (Elbe-TRK reference model, section
-Loop convergence).
+Loop convergence), and the loop gain study those of the 48 draws and of the
+settings tried (runs/loop_gain_study.rst).
 
 Sync correlator
 ---------------
