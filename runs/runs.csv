@@ -40,3 +40,7 @@ release11_top10,release 1.1 run: release 1.0 chip sign-off (clean clone),0.178,0
 release11_eco,release 1.1 run: ECO sign-off (clean clone),0.178,0,0.069,,0,565512,37040
 release11_flat,flat timing all levels (release 1.1 make checks-eco),0.177,0,0.070,,,,
 loop_gain_study,FLL gain study on the basic case (release 1.1 model; 676 runs),,,,,,,
+release11m_lane,release 1.1 make signoff in one command: lane (clean clone 9c38930),1.028,0,0.050,,0,184546,9169
+release11m_top10,release 1.1 make signoff in one command: release 1.0 chip (clean clone 9c38930),0.178,0,0.069,,0,556861,
+release11m_eco,release 1.1 make signoff in one command: ECO (clean clone 9c38930),0.178,0,0.069,,0,565512,37040
+release11m_flat,flat timing all levels (release 1.1 make signoff in one command),0.177,0,0.070,,,,
