@@ -22,8 +22,10 @@ Release 1.1; Elbe-TRK specification, section Loop gain). The same ECO adds
 core supply pads. The lane (``trk_lane``) is release 1.0's, byte for byte.
 
 Release 1.1 was built and signed off in the working build, from an empty
-build folder, and again in a fresh clone with an empty build folder with
-the steps of ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
+build folder, and twice in a fresh clone with an empty build folder: in the
+steps of ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` at commit
+``e02a804``, and in one such command after ``make -j2 handoff-views`` at
+the release commit ``9c38930``, which has the same build inputs
 (runs/release_1p1.rst).
 The GDS is written without dates, so the views' SHA-256 in
 ``handoff/MANIFEST`` repeat from a clean build.
@@ -31,11 +33,11 @@ The GDS is written without dates, so the views' SHA-256 in
 =======================  ==============================================
 item                     value
 =======================  ==============================================
-release 1.1 commit       ``e02a804``
+release 1.1 commit       ``9c38930``, with the build inputs of
+                         ``70632e8``
 release 1.0 commit       ``87fef87fc1056e7836a382920ce585bf23207bc2``
-make targets             ``make handoff-views``, then the steps of
-                         ``make signoff THREADS=8
-                         SIGNOFF_FLAGS=--release``
+make targets             ``make -j2 handoff-views``, then ``make
+                         signoff THREADS=8 SIGNOFF_FLAGS=--release``
 sign-off command         signoff 1.6d
 tool versions            implementation tools as listed in
                          ``tools/README.rst``, section Versions;

@@ -7,7 +7,7 @@ Release 1.1
 =======================  ======================================================
 item                     value
 =======================  ======================================================
-commit                   ``e02a804``; build inputs those of ``70632e8``
+commit                   ``9c38930``; build inputs those of ``70632e8``
 change                   FLL loop gain: ESHIFT of ``FLL_CFG`` is two's
                          complement, so the gain reaches 2^16 times release
                          1.0's; an ECO on the release 1.0 routed chip
@@ -15,9 +15,11 @@ ECO stage                ``make route-eco gds-eco`` on
                          ``build/pd/elbe_trk/6_final.odb`` (runs/eco.rst)
 lane                     unchanged: its GDS, LEF, Liberty and netlist have
                          release 1.0's SHA-256
-release run              the steps of ``make signoff THREADS=8
-                         SIGNOFF_FLAGS=--release`` in a fresh clone with an
-                         empty build folder (runs/release_1p1.rst)
+release run              ``make -j2 handoff-views``, then ``make signoff
+                         THREADS=8 SIGNOFF_FLAGS=--release`` in one command,
+                         in a fresh clone with an empty build folder
+                         (runs/release_1p1.rst); an earlier run in its
+                         steps at ``e02a804`` gave the same results
 =======================  ======================================================
 
 What changed and why
@@ -88,7 +90,7 @@ Sign-off of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 =====================================  ==================================================
-check                                  result (release run, fresh clone)
+check                                  result (``make signoff``, fresh clone)
 =====================================  ==================================================
 lane (``trk_lane``), release bars      SIGNOFF PASS, 29 checks; faults 4 of 4, record
                                        17 of 17
@@ -103,12 +105,14 @@ stricter antenna deck, ECO's GDS       ANTENNA PASS, no marker in 31 rules
 ``make handoff``                       MANIFEST equal to the committed one
 =====================================  ==================================================
 
-The working build, built from an empty build folder, gave the same results
-and the same GDS. The ECO's main figures were recorded in runs/signoff.csv
-by sign-off runs with ``--record`` on the checks that measure them (commit
+The release run in one command at ``9c38930``, the earlier run in its
+steps at ``e02a804`` and the working build, each built from an empty build
+folder, gave the same results and the same GDS. The ECO's main figures
+were recorded in runs/signoff.csv by sign-off runs with ``--record`` on the checks that measure them (commit
 ``1290cb8``), since a release run compares with the record and cannot
-write it. The release run's steps and check lines are in
-runs/release_1p1.rst and runs/release_1p1_excerpt.txt.
+write it. The release runs' steps are in runs/release_1p1.rst, their
+check lines in runs/release_1p1_make_excerpt.txt (one command) and
+runs/release_1p1_excerpt.txt (in steps).
 
 Manifest
 ~~~~~~~~
@@ -136,6 +140,8 @@ What 1.1 closes
   wires within them and is the recommended package (runs/bond_wires.rst).
 * What sets the core clock skew, with a trial of the chip's tree
   (runs/clock_skew.rst).
+* ``make signoff`` with the release bars in one command on a clean clone
+  of the release commit (runs/release_1p1.rst).
 * The hand-off manifest names its build inputs by content, so a commit of
   documents alone leaves it valid (runs/manifest_inputs.rst). A release is
   named by its commit; the repository holds no tag.
@@ -189,10 +195,6 @@ What stays open
 * ``runs/trials/clock_tree_trial.tcl`` repeats most of the frozen chip's
   clock tree script with the trial's settings, because the frozen script
   stays as released.
-* The release run was made in the steps of ``make signoff``, not in one
-  command on one commit: the lane's and the release 1.0 chip's sign-offs
-  ran at commit ``b3bcdc1``, whose layout inputs equal the release
-  commit's (runs/release_1p1.rst).
 * The ECO stage's GDS rules and the frozen chip's share their shape
   (``mk/eco.mk`` and ``mk/top_route.mk``), because the frozen scripts stay
   as released.

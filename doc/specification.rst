@@ -270,11 +270,12 @@ For the basic case's own noise draw the later bursts' median end error is
 2.44 Hz at the recommended setting and 1.62 Hz at release 1.0's largest
 setting. Release 1.0's figure is the smallest of 48 draws of the case's
 noise, and over those draws the recommended setting averages 5.48 Hz against
-5.91 Hz and is no worse on 32 of them. No single setting, and no pair of an
-acquisition setting for a track's first burst and a lower tracking setting
-after it, reaches 1.62 Hz on that draw while removing 90% in the first burst
-without noise: below about the pilot's noise, the end error is set by the
-pilot's length, not by the gain. The reference model's notes give the figures
+5.91 Hz and is no worse on 32 of them. No single setting tried, and no pair
+tried of an acquisition setting for a track's first burst and a tracking
+setting after it, reaches 1.62 Hz on that draw while removing 90% in the
+first burst without noise. The end error is set mostly by the pilot's
+noise, which the gain trades between pull-in and spread but does not
+remove. The reference model's notes give the figures
 for the settings and seeds that were run (Elbe-TRK reference model, section
 Loop convergence), and the loop gain study those of the 48 draws and of the
 settings tried (runs/loop_gain_study.rst).
