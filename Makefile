@@ -28,7 +28,7 @@ help:
 	@echo "make place-lane place-top      floorplan and placement"
 	@echo "make bench [BENCH_RUNS=...]    chip testbench in the simulator"
 	@echo "make model-test                reference model tests"
-	@echo "make reset-seeds               reset tests from 24 random start states"
+	@echo "make reset-seeds               reset tests from 48 random start states"
 	@echo "make power-breakdown           the top's power by class, unit and clock gate"
 	@echo "make signoff-early-lane/top    sign-off constraint checks before routing"
 	@echo "make ci                        every check that CI runs"
@@ -170,7 +170,7 @@ bench: $(TOP_RTL) $(BENCH)
 xcheck:
 	bash tools/xcheck_reset.sh
 
-# Reset tests from random start states, 24 seeds
+# Reset tests from random start states, 48 seeds
 reset-seeds:
 	bash tools/reset_seeds.sh
 

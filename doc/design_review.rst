@@ -302,7 +302,8 @@ Release 2.0 gates the clocks of the top's register banks and rebuilds the
 chip's clock tree. The plan of that change was reviewed in the same form
 before the RTL changed (findings 16 to 18), and the gating plan as written
 for the RTL and the layout was then worked through again against the
-released RTL, constraints and flow (findings 19 to 24).
+released RTL, constraints and flow (findings 19 to 24). Finding 25 comes
+from a failing run of the reset tests from random start states.
 
 .. list-table::
    :header-rows: 1
@@ -324,10 +325,12 @@ released RTL, constraints and flow (findings 19 to 24).
      - Every gate's enable includes the reset of its clock domain
        (``|| !rst_core_n`` or the domain's own reset). The sample FIFO's
        entries have no reset and are the only exception (finding 21).
-     - ``make reset-seeds``: the four reset runs of the testbench from 24
-       random start states, the synchronizer output starting low on most of
-       them, all passing. With the reset term removed from the track-valid
-       gate, 1 of 16 runs over 4 seeds failed. ``make xcheck`` passes.
+     - ``make reset-seeds``: the four reset runs of the testbench from 48
+       random start states, 28 of them with the synchronizer output starting
+       low. All 192 runs pass with finding 25's fix, and seed 16 of
+       ``+test=reset_sample`` fails without it. With the reset term removed
+       from the track-valid gate, 1 of 16 runs over 4 seeds failed. ``make
+       xcheck`` passes.
    * - 17
      - The recommended tree gave 0.387 ns of skew with derates at the clock
        stage without gates, release 1.0 grew by 0.052 ns from the clock
@@ -401,4 +404,24 @@ released RTL, constraints and flow (findings 19 to 24).
      - Every reader takes them with their valid bit (``load_valid``,
        ``fll_corr_valid``), as the interface description states.
      - The whole testbench, ``make bench``.
+   * - 25
+     - The SPI frame register and its request toggle clear only on
+       ``negedge rst_core_n`` and see no SCLK edge during a chip reset. In
+       seed 16 of ``make reset-seeds`` the core reset synchronizer starts
+       low, so the toggle keeps its start value 1 and the frame register its
+       start bits, a write of 0x94D8AB6A to IRQ_ENABLE. The core's toggle
+       synchronizer, cleared at a clock edge, passes the 1 on after the
+       release, and the core takes that frame 15 ns later (IRQ_ENABLE reads
+       0x0A). The sample-path reset of ``+test=reset_sample`` then counts
+       missed bursts, and ``irq`` rises at 132.847 us with the host's
+       IRQ_ENABLE at 0. Releases 1.0 and 1.1 have the same RTL here.
+     - major
+     - ``trk_spi`` takes no frame until the third core clock edge after the
+       reset, when the synchronizer and ``toggle_previous`` both hold the
+       toggle's value. A legal first frame ends 2 us or more after ``rst_n``
+       rises (interface description, Resets), so none is lost.
+     - ``make reset-seeds``, 192 runs over 48 seeds passing, of which 28
+       seeds start the synchronizer low and 13 start both its stages low.
+       Seed 16 of ``+test=reset_sample`` fails on the RTL without the fix
+       (``tools/reset_seeds.sh`` takes that RTL's folder as its argument).
 

@@ -69,8 +69,10 @@ chip, final 2.0 layout (leaves of      parasitics, corners, slack, clocks, elect
                                        clock report (0.661 ns), utilization
                                        56.6%, current density and IR drop
                                        passed; interface table 45 of 46 met
-``make reset-seeds``                   reset_sample fails on seed 16 (irq 1
-                                       with IRQ_ENABLE 0), on 1.1's RTL too
+``make reset-seeds``, 48 seeds         192 runs passed, 28 seeds with the core
+                                       reset synchronizer starting low; seed 16
+                                       of reset_sample fails without the SPI
+                                       frame fix (erratum below)
 =====================================  ==================================================
 
 What 2.0 closes
@@ -87,6 +89,9 @@ What 2.0 closes
   repeats a frozen script.
 * The spare groups stay closer together: 46 of 47 lie within 50 um of their
   tie cell (four of 45 did not in 1.1).
+* The core takes no SPI frame until the third core clock edge after a chip
+  reset, which closes the erratum of releases 1.0 and 1.1 below. The reset
+  tests pass from 48 random start states.
 
 What stays open
 ~~~~~~~~~~~~~~~
@@ -102,8 +107,6 @@ What stays open
   1,509 register clock pins, which leaves of 4 pins fixed.
 * The scan enable's hold in shift mode at the fast corner is -0.048 ns in
   flat timing against its budget (doc/interface_timing.rst).
-* ``make reset-seeds`` fails on seed 16 of ``reset_sample`` (``irq is 1 with
-  IRQ_ENABLE = 0``), on release 1.1's RTL as well; the cause was not found.
 * ``runs/signoff.csv`` holds the chip figures of the whole run on the first
   2.0 layout (``--record``); the final layout must be recorded again.
 * The mutant of bit 11 of a history time offset survives, because no case
@@ -112,6 +115,33 @@ What stays open
   1 of 16 runs only (tb/README.rst).
 * The open items of release 1.1 below that 2.0 does not name as closed stay
   open.
+
+Erratum for releases 1.0 and 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SPI frame register and its request toggle are clocked by ``spi_sclk`` and
+cleared by the synchronized chip reset. In a simulation that starts the
+registers in a random state, the synchronizer output can start low, so the
+reset has no falling edge, and with ``spi_cs_n`` high the frame register sees
+no clock edge either. It then keeps its start state through the reset. When
+the toggle starts at 1, the core takes the frame register's start bits as a
+host frame two core cycles after the release. Seed 16 of ``make
+reset-seeds`` starts that way and fails ``reset_sample``.
+
+That frame is a read or a write at any address. In seed 16 it wrote 0x0A to
+IRQ_ENABLE, so ``irq`` rose at the next missed burst although your host had
+left IRQ_ENABLE at 0, and IRQ_ENABLE no longer read its reset value. A
+frame of this kind can also write CTRL, a configuration register, TRACK_SEL
+or a track command, which acts on track 0 with zero staging words.
+
+The chip's flip-flops clear on the level of their reset input, so a chip whose
+``rst_n`` is held low for its minimum length is expected to start clean. The
+fault has been seen only in simulation. If you simulate these releases from a
+random start, or want to rule the fault out, write every register that your
+host relies on after each chip reset and before you set CTRL[1]: CTRL,
+IRQ_ENABLE, IRQ_THRESH, the burst, DSP, sync and FLL settings, and TRACK_SEL.
+Then write 0x1F to IRQ_STATUS, clear MISSED and MEAS_DROP, and clear track
+0's valid bit (TRACK_SEL = 0, TRACK_CMD = 0x8) unless track 0 is one of yours.
 
 Release 1.1
 -----------

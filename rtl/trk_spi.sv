@@ -26,6 +26,7 @@ module trk_spi (
   logic        frame_toggle;
   logic        toggle_synced;
   logic        toggle_previous;
+  logic [2:0]  release_stages;
 
   // Reset the shifter while the host is deselected. Scan mode overrides this because testers leave spi_cs_n high during shift.
   assign select_rst_n = !spi_cs_n || scan_mode;
@@ -82,7 +83,17 @@ module trk_spi (
     end
   end
 
-  assign frame_valid = toggle_synced != toggle_previous;
+  // Take no frame until the third clock edge after the reset. A frame toggle that
+  // saw neither a reset edge nor an SCLK edge would otherwise read as a frame.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_stages <= '0;
+    end else begin
+      release_stages <= {release_stages[1:0], 1'b1};
+    end
+  end
+
+  assign frame_valid = release_stages[2] && toggle_synced != toggle_previous;
   assign frame_read = frame[39];
   assign frame_address = frame[38:32];
   assign frame_data = frame[31:0];
