@@ -5,7 +5,11 @@ cd "$(dirname "$0")/.."
 
 # Take the RTL from another folder when one is given, to check a changed copy
 rtl_dir=${1:-rtl}
-seeds=${RESET_SEEDS:-24}
+seeds=${RESET_SEEDS:-48}
+
+# Start at another seed to split the seeds over runs side by side
+first=${RESET_FIRST_SEED:-1}
+last=$((first + seeds - 1))
 work=${RESET_WORK:-build/reset_seeds}
 results=$work/results.tsv
 mkdir -p "$work"
@@ -26,7 +30,7 @@ models="$kit/sg13g2_stdcell/verilog/sg13g2_udp.v $kit/sg13g2_stdcell/verilog/sg1
 echo -e "seed\ttest\tsynchronizer_start\tresult" > "$results"
 failed=0
 low=0
-for seed in $(seq 1 "$seeds"); do
+for seed in $(seq "$first" "$last"); do
   for test in reset_chip reset_spi reset_sample reset_min; do
     log=$work/${test}_$seed.log
     status=0
@@ -53,7 +57,7 @@ for seed in $(seq 1 "$seeds"); do
 done
 
 # A set of seeds without a low synchronizer output misses the case it is for
-echo "reset seeds: $seeds seeds, $low with the core reset synchronizer output starting low, $failed runs failed"
+echo "reset seeds: $seeds seeds ($first to $last), $low with the core reset synchronizer output starting low, $failed runs failed"
 if [ "$low" -eq 0 ]; then
   echo "reset seeds: FAIL, no seed starts the synchronizer output low"
   exit 1
