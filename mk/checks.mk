@@ -44,11 +44,12 @@ scan-flush: scan-flush-lane scan-flush-top
 
 # Flat timing through the lanes. Parasitics come from a whole sign-off of each
 # level where one has run, else from the router's extraction of the final
-# layouts, else from estimates on the placement.
+# layouts (the chip's as one file a corner, 6_final.CORNER.spef), else from
+# estimates on the placement.
 FLAT_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 FLAT_MODES := func:constraints/elbe_trk.sdc shift:constraints/elbe_trk_shift.sdc
 ROUTED_LANE_SPEF ?= $(PD_LANE)/trk_lane.spef
-ROUTED_TOP_SPEF ?= $(PD_TOP)/6_final.spef
+ROUTED_TOP_SPEF ?= $(PD_TOP)/6_final
 CHECK_CLOCKS ?= $(if $(filter %/3_place.odb,$(CHECK_TOP_DB)),ideal,propagated)
 SKEW_LIMIT_PCT ?= 10
 
@@ -60,9 +61,9 @@ if [ -f $(SIGNOFF_DIR)/trk_lane/parasitics/$(1).spef ] && [ -f $(CHECK_TOP_SIGNO
     LANE_SPEF=$(SIGNOFF_DIR)/trk_lane/parasitics/$(1).spef TOP_SPEF=$(CHECK_TOP_SIGNOFF)/parasitics/$(1).spef; \
 elif [ -n "$(filter %/6_final.odb,$(CHECK_LANE_DB))" ] && [ -n "$(filter %/6_final.odb,$(CHECK_TOP_DB))" ] \
   && [ -f $(ROUTED_LANE_SPEF) ] && [ ! $(ROUTED_LANE_SPEF) -ot $(CHECK_LANE_DB) ] \
-  && [ -f $(ROUTED_TOP_SPEF) ] && [ ! $(ROUTED_TOP_SPEF) -ot $(CHECK_TOP_DB) ]; then \
+  && [ -f $(ROUTED_TOP_SPEF).$(1).spef ] && [ ! $(ROUTED_TOP_SPEF).$(1).spef -ot $(CHECK_TOP_DB) ]; then \
   export PARASITICS=router LANE_NETLIST=$(CHECK_VIEWS)/trk_lane.v TOP_NETLIST=$(CHECK_VIEWS)/elbe_trk.v \
-    LANE_SPEF=$(ROUTED_LANE_SPEF) TOP_SPEF=$(ROUTED_TOP_SPEF); \
+    LANE_SPEF=$(ROUTED_LANE_SPEF) TOP_SPEF=$(ROUTED_TOP_SPEF).$(1).spef; \
 else \
   export PARASITICS=estimated LANE_NETLIST=$(CHECK_VIEWS)/trk_lane.v TOP_NETLIST=$(CHECK_VIEWS)/elbe_trk.v \
     LANE_SPEF=$(CHECK_VIEWS)/trk_lane.spef TOP_SPEF=$(CHECK_VIEWS)/elbe_trk.spef; \

@@ -85,27 +85,18 @@ write_db $results/5_2_route.odb
 write_def $results/5_2_route.def
 
 # Time the routed chip from extracted wires
-set rules $platform_dir/rcx_patterns.rules
-extract_parasitics -ext_model_file $rules
-write_spef $results/5_2_route.spef
-read_spef $results/5_2_route.spef
+extract_core $results/5_2_route.spef
 report_stage_timing $results 5_2_route
 report_worst_slack -min -digits 3
 
-# Repair what the extracted wires show and route the changed nets again.
-# The setup margin of 0.25 ns is what sign-off's own extraction took off the
-# worst path of the first routed chip, a divider in the predictor. The
-# asynchronous inputs sit out of this setup repair alone. The extraction here
-# adds the bond pad's 1.6 pF to each input net, which shows their bound of one
-# core cycle missed by 1.6 ns where sign-off finds 1.8 ns to spare, and the
-# repair would stop on them.
 remove_fillers
 global_route -start_incremental
-set asynchronous_inputs [get_ports {rst_n pps scan_in[*]}]
-set_false_path -setup -from $asynchronous_inputs
+
+# Repair what the extracted wires show and route the changed nets again.
+# The setup margin of 0.25 ns dates from an extraction that read the worst
+# path 0.25 ns better than sign-off did, and is kept as a reserve.
 repair_timing -setup -setup_margin 0.25
 repair_timing -hold -hold_margin 0.1
-unset_path_exceptions -setup -from $asynchronous_inputs
 detailed_placement
 global_route -end_incremental
 route_with_fill $results 6_route
