@@ -29,10 +29,10 @@ proc instances_of_master {pattern} {
   return $found
 }
 
-# Give every leaf of the tree at most 8 clock pins. Each clock gate gets
-# copies for its flip-flops, and the registers and SRAMs on the clock nets
-# themselves get leaf buffers, which stand level with the gates. The SRAM
-# clock pins are ordinary sinks among the registers that capture their data.
+# Give every leaf of the tree at most 8 clock pins behind a leaf buffer, and
+# drive up to 4 leaf buffers from a gate copy, or on the clock nets
+# themselves from a branch buffer level with the gates. The SRAM clock pins
+# are ordinary sinks among the registers that capture their data.
 source $flow_dir/top/clock_leaves.tcl
 set root_nets {}
 foreach net [$block getNets] {
@@ -53,11 +53,10 @@ foreach net [$block getNets] {
   }
 }
 set gates [split_clock_gates]
-set leaf_buffer sg13g2_buf_2
 set leaves 0
 set index 0
 foreach net $root_nets {
-  incr leaves [add_leaf_buffers $net $leaf_buffer clock_leaf_$index]
+  incr leaves [add_leaf_buffers $net clock_leaf_$index]
   incr index
 }
 detailed_placement
