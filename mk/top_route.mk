@@ -17,8 +17,8 @@ $(PD_TOP)/4_clock.odb: $(PD_TOP)/3_place.odb flow/top/clock.tcl flow/top/clock_l
 
 clock-top: $(PD_TOP)/4_clock.odb
 
-# Global route, antenna repair, fill cells, detailed route and repair from extracted wires
-$(PD_TOP)/6_route.odb: $(PD_TOP)/4_clock.odb flow/top/route.tcl flow/top/corners.tcl flow/top/finish.tcl $(FLOW_COMMON)
+# Global route, antenna repair, fill cells, detailed route, clock balance and repair from extracted wires
+$(PD_TOP)/6_route.odb: $(PD_TOP)/4_clock.odb flow/top/route.tcl flow/top/clock_balance.tcl flow/top/corners.tcl flow/top/finish.tcl $(FLOW_COMMON)
 	$(TOP_ENV) ROUTE_THREADS=$(ROUTE_THREADS) $(PNR_RUN) flow/top/route.tcl 2>&1 | tee $(PD_TOP)/5_route.log
 
 # ECO on the routed chip: hold delay behind the scan enable pad

@@ -89,8 +89,17 @@ extract_core $results/5_2_route.spef
 report_stage_timing $results 5_2_route
 report_worst_slack -min -digits 3
 
+# Balance the clock tree on the extracted wires. The tree builder sees
+# neither the cuts' resistance nor the sign-off's capacitance, and left the
+# branches of the first routed tree spread over 0.26 ns and the lanes 0.19 ns
+# before the top's median register, at the slow corner. The changed clock
+# nets are routed again with the repairs. A second balance on the routed
+# result moved the skew from 0.521 to 0.532 ns, because routing the changed
+# nets again shifts branches by as much as it corrects.
+source $flow_dir/top/clock_balance.tcl
 remove_fillers
 global_route -start_incremental
+balance_branches $lane_views/trk_lane_slow_1p08V_125C.lib
 
 # Repair what the extracted wires show and route the changed nets again.
 # The setup margin of 0.25 ns dates from an extraction that read the worst
