@@ -27,22 +27,43 @@ models="$kit/sg13g2_stdcell/verilog/sg13g2_udp.v $kit/sg13g2_stdcell/verilog/sg1
 # The design's own assertions are dropped, because a random start breaks the
 # lanes' invariants at the first clock edge, before the reset has acted. The
 # testbench's checks judge every run.
+jobs=${RESET_JOBS:-4}
+threads=${RESET_THREADS:-3}
+run_case() {
+  local seed=$1 test=$2 status=0
+  poppy sim -nospecify --threads "$threads" $files tb/elbe_trk_tb.sv tests/reset/reset_start_probe.sv $models \
+    --top elbe_trk_tb --top reset_start_probe +test=$test \
+    --two-state=random:$seed --two-state-module elbe_trk --two-state-no-assert > "$work/${test}_$seed.log" 2>&1 || status=$?
+  echo "$status" > "$work/${test}_$seed.status"
+  echo "seed $seed $test: finished"
+}
+
+# Run the cases side by side, a few at a time
+rm -f "$work"/*.status
+for seed in $(seq "$first" "$last"); do
+  for test in reset_chip reset_spi reset_sample reset_min; do
+    while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+      wait -n || true
+    done
+    run_case "$seed" "$test" &
+  done
+done
+wait
+
+# Judge every run
 echo -e "seed\ttest\tsynchronizer_start\tresult" > "$results"
 failed=0
 low=0
 for seed in $(seq "$first" "$last"); do
   for test in reset_chip reset_spi reset_sample reset_min; do
     log=$work/${test}_$seed.log
-    status=0
-    poppy sim -nospecify --threads 4 $files tb/elbe_trk_tb.sv tests/reset/reset_start_probe.sv $models \
-      --top elbe_trk_tb --top reset_start_probe +test=$test \
-      --two-state=random:$seed --two-state-module elbe_trk --two-state-no-assert > "$log" 2>&1 || status=$?
+    status=$(cat "$work/${test}_$seed.status" 2>/dev/null || echo missing)
     start=$(sed -n 's/^PROBE core reset synchronizer starts \([01][01]\)$/\1/p' "$log")
     if [ -z "$start" ]; then
       echo "reset seeds: FAIL, no start state in $log"
       exit 1
     fi
-    if [ "$status" -eq 0 ] && [ "$(tail -1 "$log")" = "BENCH PASS" ]; then
+    if [ "$status" = 0 ] && [ "$(tail -1 "$log")" = "BENCH PASS" ]; then
       result=pass
     else
       result=fail
