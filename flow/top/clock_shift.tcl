@@ -29,18 +29,9 @@ set_input_delay -clock scan_clk -min -0.5 $tester_inputs
 # 0.95 ns at the fast corner, and stands in here as the port's minimum delay.
 # The registers of samp_clk and spi_sclk are clocked through their clock
 # muxes, up to 0.6 ns after the core clock's, and the four cells alone left
-# them 0.048 ns short. The capture paths into the registers' D pins stay out
-# of this hold repair, as the mode's case analysis keeps them.
+# them 0.048 ns short.
 unset_case_analysis [get_ports scan_en]
 set_input_delay -clock scan_clk -min 0.9 [get_ports scan_en]
-set capture_pins {}
-foreach pin [all_registers -edge_triggered -data_pins] {
-  if {[get_property $pin lib_pin_name] eq "D"} {
-    lappend capture_pins $pin
-  }
-}
-set_false_path -hold -to $capture_pins
-puts "scan enable released in shift: [llength $capture_pins] capture pins kept out of hold repair"
 
 # Keep the sample bus at its sign-off delay of 0 ns. Functional mode inherits
 # these cells, and at -0.5 ns they took 4 ns of the bus's setup budget, while
