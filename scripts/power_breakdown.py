@@ -56,14 +56,14 @@ def cell_class(name, cell):
         return "spare cells"
     if cell.startswith("sg13g2_sdf"):
         return "scan flip-flops"
+    if name.startswith(("clkbuf", "clkload", "clock_leaf", "cts")):
+        return "clock tree buffers"
     if cell.startswith("sg13g2_dlygate"):
         return "repair buffers"
     if cell.startswith(("sg13g2_df", "sg13g2_dlh", "sg13g2_dll")):
         return "other flip-flops"
     if "gcp" in cell:
         return "clock gates"
-    if name.startswith(("clkbuf", "clkload", "clock_leaf", "cts")):
-        return "clock tree buffers"
     if cell.startswith("RM_IHPSG13"):
         return "SRAMs"
     if cell.startswith(("sg13g2_IOPad", "bondpad")):
@@ -106,10 +106,13 @@ def read_gates(netlist):
     pin = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
     gate_nets = {}
     flop_clocks = {}
+    buffer_inputs = {}
     for cell, name, body in instance.findall(text):
         name = name.lstrip("\\").strip()
         pins = {key: value.lstrip("\\").strip() for key, value in pin.findall(body)}
-        if "gcp" in cell:
+        if name.startswith("clock_leaf") and "A" in pins and "X" in pins:
+            buffer_inputs[pins["X"]] = pins["A"]
+        elif "gcp" in cell:
             if "GCLK" not in pins:
                 fail(f"gate {name} has no GCLK connection")
             bank = re.sub(r"\.u_cell(_copy\d+)?$", "", name)
@@ -118,8 +121,13 @@ def read_gates(netlist):
             flop_clocks[name] = pins["CLK"]
     if not gate_nets:
         fail(f"{netlist}: no clock gate")
+    # Follow each flip-flop's clock up through the branch and leaf buffers
     banks = collections.defaultdict(set)
     for flop, net in flop_clocks.items():
+        for _ in range(4):
+            if net in gate_nets or net not in buffer_inputs:
+                break
+            net = buffer_inputs[net]
         if net in gate_nets:
             banks[gate_nets[net]].add(flop)
     return banks
