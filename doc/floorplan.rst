@@ -265,9 +265,9 @@ item                                        flip-flops             source
 ==========================================  =====================  ===========
 lane                                        1,836                  lane run
 lane segments                               459, 459, 459, 459     lane run
-top                                         4,078                  chip run
-top shares                                  1,019 or 1,020         chip run
-chains                                      2,396 or 2,397         chip run
+top                                         4,081                  chip run
+top shares                                  1,020 or 1,021         chip run
+chains                                      2,397 or 2,398         chip run
 ==========================================  =====================  ===========
 
 Each lane has one ``trk_clock_gate`` (sg13g2_slgcp_1) at its clock root, with
@@ -305,19 +305,19 @@ item                                         value
 groups                                       47
 cells                                        423
 cell area                                    7,419.1 um2
-top's logic area (standard cells, no fill)   561,382.6 um2
+top's logic area (standard cells, no fill)   561,680.2 um2
 share                                        1.32%
-farthest logic cell from a group             206.5 um
+farthest logic cell from a group             216.4 um
 ===========================================  ==============
 
 The figures are those of ``make place-top`` (build/pd/elbe_trk/reports/spares.txt)
-in the build of release 2.0's working tree. The share is above the planned
+in the build of release 2.0's final layout. The share is above the planned
 1% because the top's logic is spread over the centre strip, the west strip
 and the channels of the SRAM column, and a reach of about 200 um takes 47
-groups. Each group lies inside one of the circles below. In 46 of the groups
-every cell lies within 50 um of the group's tie cell, and spare_43 spreads
-over 58.2 um (``make spare-table``, the Elbe-TRK hand-off notes, section
-Spare cells).
+groups. Each group lies inside one of the circles below. In 45 of the groups
+every cell lies within 50 um of the group's tie cell, and spare_27 and
+spare_42 spread over 52.8 and 50.5 um (``make spare-table``, the Elbe-TRK
+hand-off notes, section Spare cells).
 
 .. image:: img/elbe_trk_spares.png
    :width: 480
