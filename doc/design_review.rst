@@ -339,8 +339,9 @@ from a failing run of the reset tests from random start states.
      - major
      - Budget 0.45 ns, routed and extracted with the gates. Each gate stands
        in place of a leaf buffer, and the tree is built above the leaves.
-     - ``make clock-report`` on the routed chip. Not met (the release notes
-       give the figure and its cause).
+     - ``make clock-report`` on the routed chip with the sign-off's
+       parasitics. Not met after three tree attempts: 0.639 ns on the final
+       layout, 0.521 ns at best on an earlier placement (runs/clock_tree.rst).
    * - 18
      - A gate written in the RTL ahead of a bank that keeps its own hold term
        makes an enable stuck at 1 change only the power, and the locked
@@ -357,11 +358,13 @@ from a failing run of the reset tests from random start states.
        fanout limit of 8, and a bank's flip-flops are spread over the die,
        so one gate and its subtree add a level on gated branches only.
      - major
-     - The chip's clock step gives each gate copies that drive at most 8
-       flip-flops within 60 um, and puts the free registers and the SRAM
-       clock pins behind leaf buffers of a gate's delay, so that every
-       register sits one leaf below the tree. The first split, by count
-       alone, left groups up to 783 um wide and clock slews of 2.4 ns.
+     - The chip's clock step gives each gate a copy for every branch of its
+       flip-flops (up to 4 leaves of 8 within 100 um), and each copy drives
+       a branch buffer ahead of the leaf buffers, so that the gate's load is
+       the same small pin everywhere. The free registers and the SRAM clock
+       pins get a small buffer in the gate's place. The first split, by
+       count alone, left groups up to 783 um wide and clock slews of 2.4 ns;
+       copies of 4 flip-flops each made 1,099 gate cells and 2.22 mW.
      - The sign-off's electrical and clocks checks, ``make clock-report``.
    * - 20
      - The reset term makes the core reset synchronizer's output a setup

@@ -516,11 +516,15 @@ sample FIFO entries, one an entry               96           write of that entry
                                                              have none)
 ==============================================  ===========  =============================================  ==========  ==========
 
-The chip's clock step gives every gate copies, so that each copy drives at
-most 8 flip-flops within 60 um, and puts every register and SRAM clock pin
-that hangs directly on a clock net behind a leaf buffer, so that gated and
-free registers sit one leaf below the tree (846 gate cells and 143 leaf
-buffers in the build of release 2.0's working tree).
+The chip's clock step groups every gate's flip-flops into leaves of at most
+8 clock pins within 50 um, each behind a leaf buffer, and the leaves into
+branches of at most 4 within 100 um. Each branch gets a copy of its gate,
+which drives one branch buffer ahead of the leaf buffers. The registers and
+SRAM clock pins that hang directly on a clock net get a small buffer in the
+gate's place, so that gated and free registers sit at the same depth below
+the tree. After routing, the branches and lanes that come early get delay
+cells ahead of them (395 gate cells, 87 free branches and 447 delay cells in
+release 2.0's final layout).
 
 Power
 -----
@@ -529,7 +533,8 @@ At the sustained workload and the typical corner the chip draws at most
 30.0 mW, lanes included. The three lanes draw 11.55 mW (3.849 mW each, from
 the lane's sign-off), so the top may draw 18.45 mW. The chip's sign-off
 configuration holds this as a goal on its power figure. Release 1.0 drew
-44.79 mW, of which the top 33.2 mW.
+44.79 mW, of which the top 33.2 mW; release 2.0 draws 24.31 mW, of which
+the top 12.77 mW.
 
 Size
 ----
@@ -558,7 +563,11 @@ The RTL is frozen at commit ``24c1236ab836bf86481def4a7754558c360b739d``
 full pass (placement to GDS and sign-off of both levels) called for no RTL
 change: the one timing miss they found, the hold of ``scan_en`` in scan
 shift, was mended in the layout. A later RTL change needs its reason from a
-report, a review finding or a failing test.
+report, a review finding or a failing test. Release 2.0 changes the top's RTL
+for three: release 1.1's FLL gain, which 1.1 made by ECO; the clock gates,
+for the power at the workload; and the SPI frame after a reset, for a
+failing reset test (design review, finding 25). The lane's RTL is release
+1.0's.
 
 Cell counts of the frozen RTL, standard cells only (the top's 56 pads, seven
 SRAMs and three lane instances aside):

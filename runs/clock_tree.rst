@@ -93,12 +93,131 @@ all of them, skew                     0.661
 =========================  =========  ==============
 
 Release 1.0 gave 0.655 ns on the same footing, so the rebuilt tree keeps the
-skew where it was and does not meet the 0.45 ns budget. The sign-off's
-parasitics put the insertion about 1.5 ns lower than the router's in this
-report; the cause of that difference was not looked into, and the analysis
-of the derates above rests on the router's figures. With the sign-off's
+skew where it was and does not meet the 0.45 ns budget. With the sign-off's
 parasitics the derates take about 0.26 ns at 2.6 ns of insertion, so the
 rest, about 0.40 ns, is spread: the top's latest registers (2.90 ns) lie
 0.66 ns after lane 2's earliest (2.24 ns), and lane 2 arrives about 0.06 ns
-before lane 0. A tree that delays the lanes' clock pins toward the top's
-median, and trims the top's late tail, is the next step; it was not tried.
+before lane 0.
+
+The clock source and the router's extraction
+--------------------------------------------
+
+The clock report read the insertion about 1.5 ns lower with the sign-off's
+parasitics than with the router's. The specification drives every port from
+the board through ``sg13g2_buf_4``, clocks included. The router's extraction
+put the bond pad's metal on the net between the ``clk`` port and its pad
+cell as 1.62 pF of wire, while the sign-off's extraction leaves the nets
+between the chip's ports and the pad cells out, so that the pad's input pin
+(0.24 pF) is the driver's whole load. A probe of one core register's clock
+path on the final layout of clock leaves of 4 pins showed the difference at
+the port, slow corner:
+
+====================  ========  ==========  ==========
+parasitics            load (pF)  delay (ns)  slew (ns)
+====================  ========  ==========  ==========
+router's extraction   1.864     2.138       2.903
+sign-off's            0.244     0.297       0.398
+====================  ========  ==========  ==========
+
+Two more differences came to light once that net was taken out. The
+sign-off gives each cut the technology LEF's resistance (20 ohms, 22 for
+Cont), where the database that the router extracts holds a tenth of it, and
+it scales the capacitance by 1.12 at the slow corner and by 0.88 at the fast
+one. The chip's flow now extracts as the sign-off does at every routed
+stage (``extract_core`` in ``flow/top/finish.tcl``): the port nets are left
+out, the cuts get the LEF's resistance, and each corner reads its own copy
+of the SPEF. On attempt 2's layout below, the clock report gave:
+
+=============================================  ===========
+parasitics                                     skew (ns)
+=============================================  ===========
+router's extraction as before, port nets out   0.519
+the same with capacitance x 1.12               0.548
+cuts at the LEF's resistance, capacitance      0.657
+x 1.12
+sign-off's own                                 0.646
+=============================================  ===========
+
+So the derates act on about 2.7 ns of insertion at sign-off, not on 4.1 ns,
+and the flow's routed timing now sees the tree that the sign-off sees. The
+runs below were all judged with the sign-off's own parasitics: a sign-off
+run of ``parasitics`` and ``power`` on each layout, then ``make
+clock-report`` on its SPEF.
+
+Attempts 2 and 3
+----------------
+
+Attempt 2 gives each gate a buffered output. The clock step groups a gate's
+flip-flops into leaves of at most 8 pins within 50 um, each behind a
+``sg13g2_buf_4``, and groups the leaves into branches of at most 4 within
+100 um. Each branch gets a copy of the gate, which drives one
+``sg13g2_buf_8`` branch buffer, which drives the branch's leaf buffers. The
+free registers and the SRAM clock pins get a ``sg13g2_buf_2`` in the gate's
+place. A first form let the gate copy drive its leaf buffers itself; its
+delay, which rises steeply with load on ``sg13g2_slgcp_1``, then ranged from
+0.28 to 0.61 ns across branches at the slow corner (router's parasitics),
+and the tree builder made up for it only in part. With the branch buffer
+the gate's load is one pin everywhere and the delay below the tree's taps
+ranged from 0.42 to 0.55 ns.
+
+Attempt 3 balances the routed tree. After the first extraction the route
+stage (``flow/top/clock_balance.tcl``) times every branch of the top's
+core clock and every lane, each lane by its clock pin's arrival and the
+``max_clock_tree_path`` of its timing view. It puts delay cells
+(``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd1_1`` or ``sg13g2_buf_1``)
+ahead of every branch and lane that comes earlier than the latest register,
+the largest that keeps it from passing that register, and then shrinks the
+branch buffer for a finer step. Each change is timed at once and undone
+where it overshoots. The changed clock nets are routed again with the
+routed repairs.
+
+All runs started from the same placement (the released RTL of the working
+build before the SPI fix), except the last row, which is the final layout:
+
+==========================================  =========  ==============  =========  ===========
+run                                         gate       insertion (ns)  skew (ns)  power (mW)
+                                            cells
+==========================================  =========  ==============  =========  ===========
+attempt 1, leaves of 4 (final layout of     1,099      2.241 to 2.902  0.661      26.57
+the first form of release 2.0)
+attempt 2, gate copies drive leaves         391        2.089 to 2.789  0.700      21.90
+attempt 2, gate copies drive a branch       391        2.081 to 2.727  0.646      22.92
+buffer
+attempt 3, delay cells to the top's         391        2.198 to 2.727  0.529      23.01
+median, fixed sizes
+attempt 3, delay cells and smaller branch   391        2.276 to 2.797  0.521      23.29
+buffers to the latest register
+attempt 3 and a second balance in the ECO   391        2.324 to 2.856  0.532      23.66
+stage
+attempt 2 with estimates from the           391        2.465 to 3.119  0.654      25.23
+extraction rules in the tree builder
+attempt 3, final layout (SPI fix, new       395        2.488 to 3.127  0.639      24.31
+placement)
+==========================================  =========  ==============  =========  ===========
+
+In the flow's own routed timing, setup slack was +0.21 to +0.29 ns in the
+runs of attempts 2 and 3, +0.11 ns after the second balance and -0.38 ns
+with the tree builder's estimates from the extraction rules; hold stayed
+between +0.08 and +0.13 ns. The final layout passed the sign-off's timing
+checks (setup +0.278 ns, hold +0.095 ns) and its clock slew limit.
+
+What limits the skew
+--------------------
+
+On the final layout each branch spans 0.33 to 0.37 ns from its earliest
+early arrival to its latest late one, because the derates of 5% each way act
+on about 2.9 ns of insertion (about 0.30 ns) and a branch's own registers
+spread by up to 0.05 ns. The budget leaves about 0.1 ns for the spread
+between branches, and the balance reaches a spread of 0.040 ns (standard
+deviation of the branches' medians), but its extremes are single registers
+that stand apart from the rest of their bank. The latest register of the
+final layout (3.127 ns) and the earliest (2.488 ns) are such branches of one
+register each; the 1st and 99th percentiles of the top's registers lie
+2.546 and 3.035 ns, 0.49 ns apart. Routing the changed clock nets again
+moves branches by up to 0.06 ns, so a second balance on the routed chip
+did not help, and the same flow gave 0.521 ns on the earlier placement and
+0.639 ns on the final one. A tree builder that saw the cuts' resistance and
+the slow corner's capacitance, and a placement that keeps each bank's
+flip-flops together, are what the budget would need; the tree builder's
+estimates from the extraction rules (the last attempt but one) made the tree
+deeper, not better balanced.

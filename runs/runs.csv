@@ -48,3 +48,7 @@ power_10_rebuild,release 1.0 chip rebuilt at 7627f52: power only (top 33.13 mW),
 r20_first_layout,release 2.0 first layout (clock leaves of 8): whole chip sign-off; clocks and goals failed,0.123,0,0.026,,0,570370,
 r20_layout,release 2.0 layout (clock leaves of 4): chip sign-off timing power IR; 26.57 mW,0.110,0,0.084,,,580050,
 r20_flat,flat timing all levels (release 2.0 layout),0.108,0,0.085,,,,
+r20_attempt2,release 2.0 attempt 2 (gate copies with branch buffers): skew 0.646 ns and 22.92 mW from chip sign-off parasitics and power; slacks from the flow's routed timing,0.292,0,0.129,,,,
+r20_attempt3,release 2.0 attempt 3 (routed clock balance): skew 0.521 ns and 23.29 mW from chip sign-off parasitics and power; slacks from the flow's routed timing,0.212,0,0.126,,,,
+r20_final,release 2.0 final layout: whole chip sign-off (--record); skew 0.639 ns; 24.31 mW,0.278,0,0.095,,0,585135,
+r20_final_flat,flat timing all levels (release 2.0 final layout),0.276,0,0.095,,,,
