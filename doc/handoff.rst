@@ -13,34 +13,28 @@ you see at the pins and registers is in the Elbe-TRK interface.
 Release
 -------
 
-These notes are for release 1.1, the signed-off design. It is release 1.0's
-chip with one functional change made as an ECO on the signed-off layout: the
-FLL's ESHIFT field is two's complement, so that a host can set a loop gain
-that pulls a track in within its first burst (Elbe-TRK release notes, section
-Release 1.1; Elbe-TRK specification, section Loop gain). The same ECO adds
-45 spare cell groups and straps from the core ring to the north and south
-core supply pads. The lane (``trk_lane``) is release 1.0's, byte for byte.
+These notes are for release 2.0, the signed-off design. It keeps release
+1.1's function, pads, outline, floorplan and lane, and cuts the chip's
+power at the sustained workload from 44.81 mW to 24.31 mW: the top's
+register banks that hold on most cycles are clocked through gates, and the
+chip's clock tree is rebuilt around them and balanced after routing
+(Elbe-TRK release notes, section Release 2.0). The SPI port takes no host
+frame until the third core clock edge after a chip reset, which closes an
+erratum of releases 1.0 and 1.1 that was seen only in simulation (the
+release notes give its workaround for those releases). The lane
+(``trk_lane``) is release 1.0's, byte for byte.
 
-The checkout that holds these notes carries the work toward release 2.0
-(clock gating of the top, Elbe-TRK release notes, section Release 2.0), which
-is not released. Its ``handoff/`` views and ``make handoff-views`` are those
-of release 2.0's working tree: the lane's views are unchanged, and the chip's
-GDS, netlist, SDC and scan description are the gated chip's. Take release
-1.1's hand-off from a checkout of commit ``9c38930`` with the make targets
-below.
-
-Release 1.1 was built and signed off in the working build, from an empty
-build folder, and twice in a fresh clone with an empty build folder: in the
-steps of ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` at commit
-``e02a804``, and in one such command after ``make -j2 handoff-views`` at
-the release commit ``9c38930``, which has the same build inputs
-(runs/release_1p1.rst).
-The GDS is written without dates, so the views' SHA-256 in
-``handoff/MANIFEST`` repeat from a clean build.
+Release 2.0 was built and signed off in the working build and then in one
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` after ``make -j2
+handoff-views`` in a fresh clone of its commit with an empty build folder
+(runs/release_2p0.rst). The GDS is written without dates, so the views'
+SHA-256 in ``handoff/MANIFEST`` repeat from a clean build.
 
 =======================  ==============================================
 item                     value
 =======================  ==============================================
+release 2.0 commit       ``42b7edc``, in full
+                         ``42b7edc8d8e27c92d17ed18af98d3852df82dccf``
 release 1.1 commit       ``9c38930``, with the build inputs of
                          ``70632e8``
 release 1.0 commit       ``87fef87fc1056e7836a382920ce585bf23207bc2``
@@ -52,10 +46,8 @@ tool versions            implementation tools as listed in
                          OpenROAD 26Q2, KLayout 0.30.8, Verilator 5.046
 =======================  ==============================================
 
-Release 1.0 is rebuilt from a checkout of commit ``87fef87`` with ``make
-handoff-views`` and ``make signoff``, as its release run did
-(runs/release.rst), and release 1.1 from a checkout of ``9c38930`` with the
-targets above.
+Releases 1.0 and 1.1 are rebuilt from a checkout of their commits with the
+same targets (runs/release.rst, runs/release_1p1.rst).
 
 The implementation tools, their versions and the step that each of them
 runs are listed in ``tools/README.rst``.
@@ -98,31 +90,29 @@ the PDK.
 Sign-off state
 --------------
 
-The lane, the release 1.0 chip and the release 1.1 ECO pass the sign-off
-command's release bars, and the pending list is empty.
+The lane and the chip of release 2.0 pass the sign-off command's release
+bars. The pending list holds one row of the project's own, the core clock
+skew, which misses its 0.45 ns budget after three attempts at the tree
+(runs/clock_tree.rst).
 
-============================  ======================================  ================================
-figure                        release 1.1                             run
-============================  ======================================  ================================
-lane, release sign-off        SIGNOFF PASS, 29 checks                 release 1.1 run
-release 1.0 chip, release     SIGNOFF PASS, 33 checks                 release 1.1 run
-sign-off
-ECO chip, release sign-off    SIGNOFF PASS, 34 checks                 release 1.1 run
-ECO goals                     cells added 1,114 (at most 1,900),      ECO sign-off
-                              removed 523 (600), moved 0 (0),
-                              nets rerouted 1,606 (2,000)
-setup slack, core clock       lane +1.028 ns, chip +0.178 ns;         both sign-offs
-                              ECO paths +0.297 ns
-hold slack, fast corner       lane +0.050 ns, chip +0.069 ns          both sign-offs
-flat timing, all levels       setup +0.177 ns, hold +0.070 ns         ``make checks-eco``
-DRC and LVS                   clean at both levels                    both sign-offs
-stricter antenna deck         no marker in 31 rules                   ``make antenna-strict-eco``
-power, workload, typical      chip 44.81 mW, each lane 3.886 mW       both sign-offs
-static IR drop, both levels   0.27% VDD, 0.28% VSS                    ``make checks-eco``
-============================  ======================================  ================================
+============================  ======================================  ================================  ==============================
+figure                        release 2.0                             release 1.1                       run (release 2.0)
+============================  ======================================  ================================  ==============================
+lane, release sign-off        SIGNOFF PASS                            SIGNOFF PASS, 29 checks           release 2.0 run
+chip, release sign-off        SIGNOFF PASS                            SIGNOFF PASS, 34 checks (ECO)     release 2.0 run
+setup slack, core clock       lane +1.028 ns, chip +0.278 ns          lane +1.028 ns, chip +0.178 ns    both sign-offs
+hold slack, fast corner       lane +0.050 ns, chip +0.095 ns          lane +0.050 ns, chip +0.069 ns    both sign-offs
+flat timing, all levels       setup +0.276 ns, hold +0.095 ns         setup +0.177 ns, hold +0.070 ns   ``make checks``
+clock gating checks           setup +0.559 ns, hold +0.299 ns         no gate at the top                ``make gating-paths``
+core clock skew, all levels   0.639 ns (budget 0.45 ns, pending)      0.657 ns                          ``make checks`` (clock report)
+DRC and LVS                   clean at both levels                    clean at both levels              both sign-offs
+stricter antenna deck         no marker in 31 rules                   no marker in 31 rules             ``make antenna-strict``
+power, workload, typical      chip 24.31 mW, each lane 3.849 mW       chip 44.81 mW, each lane 3.886    both sign-offs
+static IR drop, both levels   0.16% VDD, 0.18% VSS                    0.27% VDD, 0.28% VSS              ``make checks``
+============================  ======================================  ================================  ==============================
 
 Release 1.0's figures are in the Elbe-TRK release notes; runs/eco.rst sets
-the two side by side.
+1.0 and 1.1 side by side.
 
 Note that the chip's DRC treats the lane, the SRAMs, the pad cells and the
 bond pads as black boxes. The lane is checked in its own run, and 747
@@ -132,10 +122,10 @@ are not counted.
 Spare cells
 -----------
 
-From release 1.1 on, the chip's core carries 45 spare cell groups for a
-later fix in the metal layers alone. The lanes carry none. Each group is
-named ``spare_N`` (N = 0 to 44) and holds nine cells, named
-``spare_N_ROLE``:
+The chip's core carries 47 spare cell groups for a later fix in the metal
+layers alone (45 in release 1.1, where an ECO added them). The lanes carry
+none. Each group is named ``spare_N`` (N = 0 to 46) and holds nine cells,
+named ``spare_N_ROLE``:
 
 ========  ================  =========================================
 role      cell              connection
@@ -151,63 +141,65 @@ role      cell              connection
 ``tie``   sg13g2_tielo      drives every input of the group
 ========  ================  =========================================
 
-The 405 cells have 7,103.4 um2 of area, 1.29% of the top's logic, and are
-on no scan chain. Every point of the top's logic lies within 204.8 um of a
+The 423 cells have 7,419.1 um2 of area, 1.32% of the top's logic, and are
+on no scan chain. Every point of the top's logic lies within 216.4 um of a
 group. To use a spare cell, cut its input from the group's tie net and
 connect it in the metal layers; the flip-flops are held in reset until
 their RESET_B is connected. The table gives the span of each group's cell
 origins in the chip's coordinates and the distance from its tie cell to
 its farthest cell. It is written by ``make spare-table``
-(``scripts/spare_table.py``) from the ECO stage's spare report.
+(``scripts/spare_table.py``) from the chip's spare report after placement.
 
 ========  ======================  ======================  ===========================
 group     x of cell origins (um)  y of cell origins (um)  farthest cell from tie (um)
 ========  ======================  ======================  ===========================
-spare_0   367.7 to 396.5          529.2 to 536.8          29.0
-spare_1   381.1 to 396.5          888.3 to 922.3          22.9
-spare_2   363.8 to 396.5          979.0 to 1122.7         138.2
-spare_3   366.2 to 396.5          1447.7 to 1455.3        29.8
-spare_4   362.9 to 396.5          1791.7 to 1799.3        34.4
-spare_5   366.2 to 396.5          2048.8 to 2056.3        30.5
-spare_6   901.0 to 968.2          487.6 to 533.0          47.4
-spare_7   948.0 to 987.4          752.2 to 752.2          39.4
-spare_8   927.8 to 967.2          1171.8 to 1171.8        39.4
-spare_9   948.0 to 987.4          1470.4 to 1474.2        39.4
-spare_10  927.8 to 969.1          1772.8 to 1776.6        41.3
-spare_11  888.0 to 927.4          2090.3 to 2094.1        39.5
-spare_12  1107.8 to 1144.3        548.1 to 559.4          36.7
-spare_13  1206.2 to 1243.2        786.2 to 801.4          38.2
-spare_14  1144.3 to 1192.3        1107.5 to 1115.1        48.1
-spare_15  1167.8 to 1209.6        1447.7 to 1455.3        41.8
-spare_16  1206.7 to 1241.8        1712.3 to 1738.8        36.9
-spare_17  1227.8 to 1267.2        2033.6 to 2033.6        39.4
-spare_18  1527.8 to 1567.2        653.9 to 653.9          39.4
-spare_19  1486.6 to 1536.5        869.4 to 895.9          50.1
-spare_20  1467.8 to 1508.2        1232.3 to 1239.8        40.3
-spare_21  1447.7 to 1496.6        1489.3 to 1496.9        49.5
-spare_22  1474.6 to 1557.1        1761.5 to 1772.8        82.6
+spare_0   367.7 to 395.5          529.2 to 536.8          27.8
+spare_1   385.0 to 395.5          888.3 to 899.6          8.1
+spare_2   376.8 to 396.5          1164.2 to 1179.4        21.1
+spare_3   383.0 to 396.0          1462.9 to 1474.2        9.2
+spare_4   367.7 to 396.5          1806.8 to 1814.4        28.8
+spare_5   367.7 to 395.5          2048.8 to 2056.3        27.8
+spare_6   888.0 to 927.4          514.1 to 514.1          39.4
+spare_7   945.6 to 990.7          808.9 to 816.5          43.2
+spare_8   948.0 to 987.4          1171.8 to 1171.8        39.4
+spare_9   904.8 to 947.5          1508.2 to 1515.8        40.8
+spare_10  907.7 to 947.0          1772.8 to 1772.8        39.4
+spare_11  888.0 to 927.4          2094.1 to 2094.1        39.4
+spare_12  1167.8 to 1207.2        551.9 to 551.9          39.4
+spare_13  1128.0 to 1169.8        790.0 to 801.4          41.8
+spare_14  1147.7 to 1187.0        1171.8 to 1175.6        39.5
+spare_15  1167.4 to 1207.2        1474.2 to 1478.0        40.0
+spare_16  1129.0 to 1166.9        1727.5 to 1738.8        38.1
+spare_17  1267.7 to 1307.0        2033.6 to 2033.6        39.4
+spare_18  1507.7 to 1547.0        533.0 to 533.0          39.4
+spare_19  1525.4 to 1567.2        869.4 to 877.0          41.9
+spare_20  1428.0 to 1467.4        1190.7 to 1198.3        40.1
+spare_21  1425.6 to 1467.8        1447.7 to 1455.3        32.6
+spare_22  1503.4 to 1546.6        1746.4 to 1757.7        40.5
 spare_23  1488.0 to 1527.4        1973.2 to 1973.2        39.4
-spare_24  1807.7 to 1847.0        631.3 to 631.3          39.4
-spare_25  1767.8 to 1807.2        873.2 to 873.2          39.4
-spare_26  1802.9 to 1872.0        1118.9 to 1145.3        40.9
-spare_27  1807.7 to 1855.7        1496.9 to 1508.2        48.0
-spare_28  1767.8 to 1807.2        1753.9 to 1753.9        39.4
-spare_29  1788.0 to 1827.4        1973.2 to 1976.9        39.5
-spare_30  2098.1 to 2115.4        548.1 to 555.7          10.8
-spare_31  2047.7 to 2087.0        873.2 to 873.2          39.4
-spare_32  2040.5 to 2086.6        1145.3 to 1285.2        136.3
-spare_33  2047.7 to 2087.0        1496.9 to 1496.9        39.4
+spare_24  1767.8 to 1807.2        491.4 to 491.4          39.4
+spare_25  1788.0 to 1829.8        869.4 to 877.0          42.4
+spare_26  1806.2 to 1852.8        1137.8 to 1152.9        46.7
+spare_27  1803.8 to 1856.6        1496.9 to 1504.4        52.8
+spare_28  1807.7 to 1847.0        1753.9 to 1753.9        39.4
+spare_29  1827.8 to 1867.2        1973.2 to 1973.2        39.4
+spare_30  2088.0 to 2114.4        548.1 to 555.7          26.4
+spare_31  2028.0 to 2067.4        873.2 to 873.2          39.4
+spare_32  2047.7 to 2087.0        1130.2 to 1137.8        39.5
+spare_33  2069.8 to 2107.2        1496.9 to 1500.7        34.1
 spare_34  2047.7 to 2087.0        1772.8 to 1772.8        39.4
 spare_35  2047.7 to 2087.0        1973.2 to 1973.2        39.4
-spare_36  687.8 to 727.2          933.7 to 933.7          39.4
-spare_37  648.0 to 687.4          1530.9 to 1534.7        39.4
-spare_38  1008.0 to 1047.4        971.5 to 971.5          39.4
-spare_39  1587.4 to 1630.1        1330.6 to 1338.1        42.7
-spare_40  1227.8 to 1267.2        370.4 to 374.2          39.4
-spare_41  1608.0 to 1647.4        1077.3 to 1077.3        39.4
-spare_42  1608.0 to 1646.4        1512.0 to 1534.7        38.4
-spare_43  1284.5 to 1324.8        986.6 to 1020.6         41.3
-spare_44  1267.7 to 1307.0        1307.9 to 1323.0        39.4
+spare_36  687.8 to 727.2          952.6 to 952.6          39.4
+spare_37  667.7 to 707.0          1527.1 to 1527.1        39.4
+spare_38  1287.8 to 1324.8        971.5 to 975.2          37.2
+spare_39  1668.0 to 1707.4        691.7 to 691.7          39.4
+spare_40  1649.3 to 1689.6        1334.3 to 1338.1        36.5
+spare_41  1908.0 to 1947.4        672.8 to 672.8          39.4
+spare_42  1603.2 to 1653.1        1557.4 to 1572.5        50.5
+spare_43  1327.7 to 1367.0        672.8 to 672.8          39.4
+spare_44  1248.0 to 1286.9        1330.6 to 1341.9        39.1
+spare_45  1027.7 to 1067.0        374.2 to 374.2          39.4
+spare_46  1626.2 to 1667.0        1077.3 to 1081.1        41.0
 ========  ======================  ======================  ===========================
 
 The placement of the groups is described, with a picture, in the Elbe-TRK
@@ -303,26 +295,25 @@ of each interface.
 =========================  ==============================================  ========================
 interface                  board timing                                    tightest flat slack
 =========================  ==============================================  ========================
-sample bus                 1.0 ns min, 5.0 ns max after ``samp_clk`` rise  setup, slow +3.910 ns
-SPI inputs                 20 ns max after ``spi_sclk`` rise, 0 ns min     hold, fast +0.829 ns
-SPI output (``spi_miso``)  valid 25 ns before the sampling ``spi_sclk``    hold, fast +2.281 ns
+sample bus                 1.0 ns min, 5.0 ns max after ``samp_clk`` rise  setup, slow +1.511 ns
+SPI inputs                 20 ns max after ``spi_sclk`` rise, 0 ns min     hold, fast +0.764 ns
+SPI output (``spi_miso``)  valid 25 ns before the sampling ``spi_sclk``    hold, fast +2.264 ns
                            rise, 0 ns min
-``irq``, ``status[1:0]``   asynchronous, 20 ns from register to pad        max, slow +14.004 ns
-scan inputs                10 ns max, 0 ns min after ``clk`` rise          ``scan_en`` hold, fast
-                                                                           +0.161 ns
-scan outputs               valid 10 ns before ``clk`` rise, 0 ns min       hold, fast +2.662 ns
+``irq``, ``status[1:0]``   asynchronous, 20 ns from register to pad        max, slow +14.222 ns
+scan inputs                10 ns max, 0 ns min after ``clk`` rise          ``scan_in`` hold, fast
+                                                                           +0.626 ns
+scan outputs               valid 10 ns before ``clk`` rise, 0 ns min       hold, fast +2.870 ns
 ``rst_n``, ``pps``         asynchronous, through synchronizers             not timed
 =========================  ==============================================  ========================
 
-The flat slacks are those of ``make checks-eco`` on the release 1.1 layout
-(its table in doc/interface_timing_eco.rst; release 1.0's is
-doc/interface_timing.rst). Against release 1.0, the hold slack of
-``scan_en`` fell from +0.182 to +0.161 ns, 0.001 ns above its budget (its
-other rows moved by 0.063 ns at most), and the other interfaces' rows moved
-by 0.005 ns at most. Every output pad is sg13g2_IOPadOut16mA,
-whose rising delay into 10 pF is 4.46 ns at the slow corner. The pads are
-timed with the kit's I/O Liberty at 3.0 V (slow) and 3.6 V (fast) on
-``IOVDD``.
+The flat slacks are those of ``make checks`` on release 2.0's layout (its
+table in doc/interface_timing.rst). Against release 1.1, the hold slack of
+``scan_en`` rose from +0.161 to +0.714 ns, because the shift-mode hold
+repair now times it, and the sample bus's setup slack fell from +3.910 to
++1.511 ns; every row meets its budget. Every output pad is
+sg13g2_IOPadOut16mA, whose rising delay into 10 pF is 4.46 ns at the slow
+corner. The pads are timed with the kit's I/O Liberty at 3.0 V (slow) and
+3.6 V (fast) on ``IOVDD``.
 
 Supply pads
 -----------
@@ -335,29 +326,29 @@ sg13g2_IOPadVdd and sg13g2_IOPadVss. The project therefore rates each core
 supply pad at its core-side supply pin, 70 um of TopMetal1 at the
 technology LEF's 15 mA/um, which gives 1,050 mA. The currents below come
 from the sign-off power solver at the typical corner (1.20 V) with the
-workload's activity, in the sign-off runs of the release 1.0 chip and of
-the release 1.1 ECO on the working build, and were read by
-``scripts/current_density.py`` as ``make current-density`` (``make
-checks`` and ``make checks-eco``) runs it.
+workload's activity, in the sign-off runs of the release 1.0 chip, of the
+release 1.1 ECO and of release 2.0's chip on the working build, and were
+read by ``scripts/current_density.py`` as ``make current-density`` (``make
+checks``) runs it.
 
-=====  ========  ===============  =================  =================  ===========
-pad    supply    instance         release 1.0 (mA)   release 1.1 (mA)   rating (mA)
-=====  ========  ===============  =================  =================  ===========
-15     VDD       u_pad_vdd_0      10.65              8.74               1,050
-16     VSS       u_pad_vss_0      7.07               5.24               1,050
-23     VSS       u_pad_vss_1      4.68               9.53               1,050
-24     VDD       u_pad_vdd_1      4.47               7.27               1,050
-40     VSS       u_pad_vss_2      13.02              5.70               1,050
-41     VDD       u_pad_vdd_2      13.65              6.64               1,050
-42     VSS       u_pad_vss_3      7.19               1.74               1,050
-43     VDD       u_pad_vdd_3      3.65               3.09               1,050
-44     VSS       u_pad_vss_4      0.91               4.48               1,050
-45     VDD       u_pad_vdd_4      0.06               2.45               1,050
-48     VDD       u_pad_vdd_5      0.04               2.87               1,050
-49     VSS       u_pad_vss_5      0.07               4.53               1,050
-51     VSS       u_pad_vss_6      4.52               7.08               1,050
-52     VDD       u_pad_vdd_6      5.02               6.32               1,050
-=====  ========  ===============  =================  =================  ===========
+=====  ========  ===============  =================  =================  =================  ===========
+pad    supply    instance         release 1.0 (mA)   release 1.1 (mA)   release 2.0 (mA)   rating (mA)
+=====  ========  ===============  =================  =================  =================  ===========
+15     VDD       u_pad_vdd_0      10.65              8.74               5.20               1,050
+16     VSS       u_pad_vss_0      7.07               5.24               3.22               1,050
+23     VSS       u_pad_vss_1      4.68               9.53               4.99               1,050
+24     VDD       u_pad_vdd_1      4.47               7.27               3.76               1,050
+40     VSS       u_pad_vss_2      13.02              5.70               2.93               1,050
+41     VDD       u_pad_vdd_2      13.65              6.64               3.34               1,050
+42     VSS       u_pad_vss_3      7.19               1.74               0.87               1,050
+43     VDD       u_pad_vdd_3      3.65               3.09               1.55               1,050
+44     VSS       u_pad_vss_4      0.91               4.48               2.23               1,050
+45     VDD       u_pad_vdd_4      0.06               2.45               1.23               1,050
+48     VDD       u_pad_vdd_5      0.04               2.87               1.47               1,050
+49     VSS       u_pad_vss_5      0.07               4.53               2.35               1,050
+51     VSS       u_pad_vss_6      4.52               7.08               4.12               1,050
+52     VDD       u_pad_vdd_6      5.02               6.32               3.68               1,050
+=====  ========  ===============  =================  =================  =================  ===========
 
 In release 1.0, pads 45, 48 and 49 carried less than 0.1 mA each, because
 that layout joins the core ring to the pad cells' supply rails on the east
@@ -365,10 +356,12 @@ and west rows only. On the north and south rows there was no strap between
 ring and pads, so a supply pad there reached the core only along the pad
 ring's own rails, around a corner to the first strap of the east or west
 row (runs/supply_pads.rst). The release 1.1 ECO adds a strap from the core
-ring to each of the 11 core supply pads of the north and south rows. Every
-core pad now carries 1.7 to 9.5 mA, and the static drop over both levels
-fell from 0.38% to 0.27% on ``VDD`` and from 0.48% to 0.28% on ``VSS``.
-Every pad stays far below its rating.
+ring to each of the 11 core supply pads of the north and south rows, and
+release 2.0's chip flow places the same straps. In release 1.1 every core
+pad carried 1.7 to 9.5 mA; release 2.0, which draws about half the current,
+puts 0.9 to 5.2 mA on each, and the static drop over both levels is 0.16%
+on ``VDD`` and 0.18% on ``VSS`` (0.27% and 0.28% in 1.1). Every pad stays
+far below its rating.
 
 The I/O supply pads are not in the power solver's model. The table below
 gives the current of each I/O pair from ``make io-supply``

@@ -1,26 +1,29 @@
 Elbe-TRK release notes
 ======================
 
-Release 2.0 (in progress)
--------------------------
-
-Release 2.0 is not released. This section gives the state of the work in the
-repository and names the run behind each figure.
+Release 2.0
+-----------
 
 =======================  ======================================================
 item                     value
 =======================  ======================================================
+commit                   ``42b7edc``, in full
+                         ``42b7edc8d8e27c92d17ed18af98d3852df82dccf``
 change                   clock gating of the top's register banks, a rebuilt
-                         chip clock tree, release 1.1's function in the
-                         sources, spare cells and supply pad straps placed by
-                         the chip's own flow
+                         and balanced chip clock tree, release 1.1's function
+                         in the sources, the SPI frame after reset (erratum
+                         of 1.0 and 1.1 below), spare cells and supply pad
+                         straps placed by the chip's own flow
 function                 release 1.1's, under the testbench and cases of
                          release 1.1
 lane                     unchanged: its GDS, LEF and Liberty have release
                          1.0's SHA-256 (``handoff/MANIFEST``)
-power at the workload    26.57 mW, against 44.79 mW for release 1.0 and
+power at the workload    24.31 mW, against 44.79 mW for release 1.0 and
                          44.81 mW for 1.1 (runs/power.rst)
-release run              not made
+release run              ``make -j2 handoff-views``, then ``make signoff
+                         THREADS=8 SIGNOFF_FLAGS=--release`` in one command,
+                         in a fresh clone with an empty build folder
+                         (runs/release_2p0.rst)
 =======================  ======================================================
 
 What changed and why
@@ -31,15 +34,25 @@ The chip drew 44.79 mW, and 31.8 mW of the top's 33.1 mW was clock power:
 in the tree, while 80 to 92% of each top unit's nets changed less than once
 in 100 cycles. Release 2.0 puts 76 clock gates (sg13g2_slgcp_1 through
 ``trk_clock_gate``, test enable on ``scan_en``) ahead of 3,616 of the top's
-4,078 flip-flops. Each enable is its bank's load condition with every
+4,081 flip-flops. Each enable is its bank's load condition with every
 synchronous clear and the domain's reset (design review, findings 16 and
 21), and no gated bank keeps a hold term (finding 18). The gates are written
 in the RTL rather than inferred by synthesis, because synthesis keeps every
 register as written for the sign-off's RTL check and gives an inferred gate
 no test enable, and because the reset term and the FIFO entries' exception
-must be explicit. The chip's clock step splits each gate into copies of at
-most 4 flip-flops within 60 um and puts the free registers and the SRAM
-clock pins behind leaf buffers, so that the tree is built above the leaves.
+must be explicit.
+
+The chip's clock step gives each gate a copy for every branch of its
+flip-flops (up to 4 leaves of 8 pins within 100 um), and each copy drives a
+branch buffer ahead of the leaf buffers, so that 395 gate cells are clocked
+at every edge. After routing, the route stage balances the tree on the
+extracted wires: the branches and lanes that come early get delay cells
+ahead of them (runs/clock_tree.rst). The flow's routed timing now extracts
+as the sign-off does: the nets between the ports and the pad cells are left
+out, the cuts carry the technology LEF's resistance, and each corner reads
+its own capacitance. The shift-mode hold repair times ``scan_en`` against
+the scan clock, which closes its hold at the registers behind the sample
+and SPI clock muxes.
 
 The ECO stage of release 1.1 and its sign-off configuration are gone: the
 FLL change is in ``rtl/``, ``model/``, ``tests/cases`` and ``tb/``, its
@@ -50,36 +63,50 @@ floorplan) and the spare groups (``flow/top/spares.tcl``, after placement).
 Runs
 ~~~~
 
-=====================================  ==================================================
-run                                    result
-=====================================  ==================================================
-sign-off lock, design, bench,          PASS; mutants 26 of 30 and 20 of 20 caught; the
-coverage, mutants (chip)               testbench notes list the four survivors
-CI (``make ci``, empty HOME, the       11 passed, 0 failed at ``f63aee5``, about 21
-lock beside the clone)                 minutes
-lane, whole sign-off                   SIGNOFF PASS, 28 checks (``--record``)
-chip, first 2.0 layout (leaves of      SIGNOFF FAIL, 30 passed; clocks (slew)
-                                       and goals (counted the lanes twice)
-                                       failed; DRC, LVS, faults 12 of 12 passed
-8 pins), whole sign-off
-chip, final 2.0 layout (leaves of      parasitics, corners, slack, clocks, electrical,
-4 pins), sign-off timing, power, IR    power, IR, placement and grid passed; setup
-                                       +0.110 ns, hold +0.084 ns, 26.57 mW
-``make checks``, final layout          scan flush, flat timing (+0.108 / +0.085 ns),
-                                       clock report (0.661 ns), utilization
-                                       56.6%, current density and IR drop
-                                       passed; interface table 45 of 46 met
-``make reset-seeds``, 48 seeds         192 runs passed, 28 seeds with the core
-                                       reset synchronizer starting low; seed 16
-                                       of reset_sample fails without the SPI
-                                       frame fix (erratum below)
-=====================================  ==================================================
+==================================  ===================================================
+run                                 result
+==================================  ===================================================
+release run, lane, release bars     ``SIGNOFF PASS trk_lane: 29 passed``; faults 4 of
+                                    4, record 17 of 17
+release run, chip, release bars     ``SIGNOFF PASS elbe_trk: 33 passed``; rebuilt 10 of
+                                    10, levels, goals 6 of 6, faults 12 of 12, record
+                                    19 of 19; setup +0.278 ns, hold +0.095 ns,
+                                    24.31 mW
+release run, ``make checks``        9 passed, 0 failed: 192 reset runs over 48 seeds,
+                                    scan flush, flat timing +0.276 / +0.095 ns, 46 of
+                                    46 interface rows, skew 0.639 ns, utilization
+                                    56.8%, current density, IR drop 0.16% / 0.18%
+release run, stricter antenna deck  ``ANTENNA PASS``, no marker in 31 rules
+release run, ``make handoff``       ``MANIFEST`` equal to the committed one (14 files)
+working build, gating paths         gating checks setup +0.559 ns (slow), hold +0.299
+                                    ns (fast), both modes (``make gating-paths``)
+working build, clock tree attempts  sign-off parasitics and power on each layout,
+                                    skew 0.521 to 0.700 ns (runs/clock_tree.rst)
+CI (``make ci``, empty HOME, the    11 passed, 0 failed at ``39563c7``, whose build
+lock beside the clone)              inputs are the release commit's; the release run
+                                    took 39 minutes to build and 73 to sign off
+==================================  ===================================================
+
+Before the release run, a whole run of the lane with ``--release`` was made
+in a working clone while ``signoff/pending`` still held four rows of the
+project's own (clock skew, scan enable hold, the reset seeds and the
+release run): it ended ``SIGNOFF PASS trk_lane: 28 passed``, the lock
+check N/A there because no lock stood beside that clone. The release
+bars read only rows keyed by a configuration and a check (``NAME:CHECK``),
+so a project's own row neither fails a release nor makes it open; it stays
+a record for you. At release the list holds one such row, the clock skew.
 
 What 2.0 closes
 ~~~~~~~~~~~~~~~
 
-* The chip's power at the workload is 26.57 mW, within the specification's
+* The chip's power at the workload is 24.31 mW, within the specification's
   30.0 mW (runs/power.rst).
+* The core takes no SPI frame until the third core clock edge after a chip
+  reset, which closes the erratum of releases 1.0 and 1.1 below. The reset
+  tests pass from 48 random start states, 28 of them with the core reset
+  synchronizer starting low.
+* ``scan_en`` meets its shift hold at the fast corner (budget 0.16 ns,
+  doc/interface_timing.rst).
 * Release 1.1's function is in the sources, the ECO stage is gone, and the
   chip's make rule for its routed DEF has a recipe, so a new route remakes
   the GDS in the same run (release 1.1's open item on the frozen chip's make
@@ -87,32 +114,22 @@ What 2.0 closes
 * The SRAM clock pins are ordinary sinks of the tree, and the clock trial
   script of release 1.1 (``runs/trials/clock_tree_trial.tcl``) no longer
   repeats a frozen script.
-* The spare groups stay closer together: 46 of 47 lie within 50 um of their
+* The spare groups stay closer together: 45 of 47 lie within 50 um of their
   tie cell (four of 45 did not in 1.1).
-* The core takes no SPI frame until the third core clock edge after a chip
-  reset, which closes the erratum of releases 1.0 and 1.1 below. The reset
-  tests pass from 48 random start states.
 
 What stays open
 ~~~~~~~~~~~~~~~
 
 * The core clock skew over all levels at the slow corner with derates is
-  0.661 ns (release 1.0: 0.655 ns) against the budget of 0.45 ns. The
-  insertion delay from the ``clk`` port is
-  about 4.1 ns with the router's parasitics (runs/clock_tree.rst); with the
-  sign-off's the lanes arrive up to 0.66 ns before the top's latest
-  registers.
-* Release 2.0's final layout has had no whole sign-off run and no release
-  run. The whole run on the first layout failed the clock slew limit at
-  1,509 register clock pins, which leaves of 4 pins fixed.
-* The scan enable's hold in shift mode at the fast corner is -0.048 ns in
-  flat timing against its budget (doc/interface_timing.rst).
-* ``runs/signoff.csv`` holds the chip figures of the whole run on the first
-  2.0 layout (``--record``); the final layout must be recorded again.
+  0.639 ns on the final layout against the budget of 0.45 ns (release 1.0:
+  0.655 ns), the best of three tree attempts; the same flow gave 0.521 ns on
+  an earlier placement. The derates take about 0.30 ns of it on about 2.9 ns
+  of insertion, and branches of a single register set both ends
+  (runs/clock_tree.rst). It is the one row of ``signoff/pending``.
 * The mutant of bit 11 of a history time offset survives, because no case
   of the locked testbench has bursts of one track 0.21 s apart.
 * The reset tests from random start states caught a missing reset term in
-  1 of 16 runs only (tb/README.rst).
+  1 of 16 runs only (design review, finding 16).
 * The open items of release 1.1 below that 2.0 does not name as closed stay
   open.
 

@@ -112,12 +112,12 @@ between the chip's ports and the pad cells out, so that the pad's input pin
 path on the final layout of clock leaves of 4 pins showed the difference at
 the port, slow corner:
 
-====================  ========  ==========  ==========
+====================  =========  ==========  ==========
 parasitics            load (pF)  delay (ns)  slew (ns)
-====================  ========  ==========  ==========
-router's extraction   1.864     2.138       2.903
-sign-off's            0.244     0.297       0.398
-====================  ========  ==========  ==========
+====================  =========  ==========  ==========
+router's extraction   1.864      2.138       2.903
+sign-off's            0.244      0.297       0.398
+====================  =========  ==========  ==========
 
 Two more differences came to light once that net was taken out. The
 sign-off gives each cut the technology LEF's resistance (20 ohms, 22 for

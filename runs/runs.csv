@@ -52,3 +52,6 @@ r20_attempt2,release 2.0 attempt 2 (gate copies with branch buffers): skew 0.646
 r20_attempt3,release 2.0 attempt 3 (routed clock balance): skew 0.521 ns and 23.29 mW from chip sign-off parasitics and power; slacks from the flow's routed timing,0.212,0,0.126,,,,
 r20_final,release 2.0 final layout: whole chip sign-off (--record); skew 0.639 ns; 24.31 mW,0.278,0,0.095,,0,585135,
 r20_final_flat,flat timing all levels (release 2.0 final layout),0.276,0,0.095,,,,
+r20_release_lane,release 2.0 make signoff in one command: lane (clean clone 42b7edc),1.028,0,0.050,,0,184546,9169
+r20_release_top,release 2.0 make signoff in one command: chip (clean clone 42b7edc); 24.31 mW; skew 0.639 ns,0.278,0,0.095,,0,585135,
+r20_release_flat,flat timing all levels (release 2.0 make signoff in one command),0.276,0,0.095,,,,
