@@ -136,6 +136,11 @@ What stays open
 Erratum for releases 1.0 and 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+This erratum is a fault of the RTL in a simulation that starts from random
+register states. Silicon's level-sensitive reset cannot reach the start
+state it needs, and the chips of 1.0 and 1.1 are expected to clear the SPI
+frame register in reset.
+
 The SPI frame register and its request toggle are clocked by ``spi_sclk`` and
 cleared by the synchronized chip reset. In a simulation that starts the
 registers in a random state, the synchronizer output can start low, so the
