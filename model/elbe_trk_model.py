@@ -548,6 +548,18 @@ class RunResult:
     finish: int = 0
 
 
+def visit_outcome(next_time, now, interval, enabled, free_lane):
+    """Returns the outcome ("not due", "start", "wait" or "late"), the lane and next."""
+    ahead = to_signed(next_time - now, 32)
+    if ahead > LEAD:
+        return "not due", None, next_time
+    if ahead < LATE:
+        return "late", None, (next_time + 16 * interval) & MASK32
+    if not enabled or free_lane is None:
+        return "wait", None, next_time
+    return "start", free_lane, next_time
+
+
 class Chip:
     def __init__(self, n_lanes, stream, timing=NOMINAL):
         if not 1 <= n_lanes <= 5:
@@ -792,22 +804,20 @@ class Chip:
 
     def visit(self, track):
         state = self.table[track]
-        ahead = to_signed(state.next - self.sample_time(), 32)
-        if ahead > LEAD:
-            return
+        outcome, lane, next_time = visit_outcome(state.next, self.sample_time(), state.interval,
+                                                 self.scheduler_enabled(), self.free_lane())
 
         # Late: count the miss and move to the next interval
-        if ahead < LATE:
+        if outcome == "late":
             self.count_missed()
             self.result.misses.append(MissLog(track, self.now, state.next))
-            state.next = (state.next + 16 * state.interval) & MASK32
+            state.next = next_time
             return
-
-        lane = self.free_lane()
-        if not self.scheduler_enabled() or lane is None:
+        if outcome != "start":
             return
 
         # Slot start and load
+        ahead = to_signed(state.next - self.sample_time(), 32)
         cfg = self.dsp_config()
         cfg.check()
         self.serial += 1
