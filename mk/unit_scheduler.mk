@@ -24,8 +24,8 @@ unit-scheduler: $(UNIT_SCHEDULER_VECTORS)
 	$(call simulate,trk_scheduler_tb,tb/trk_scheduler_tb.sv $(UNIT_SCHEDULER_RTL) $(UNIT_SCHEDULER_MODELS),+vectors=$(UNIT_SCHEDULER_VECTORS),$(UNIT_SCHEDULER_LOG))
 	tail -1 $(UNIT_SCHEDULER_LOG) | grep -q "BENCH PASS"
 
-# Each patch, on its own copy of the RTL, must fail the bench at a step where
-# the unchanged RTL does not fail.
+# Each patch, on its own copy of the RTL, must add a mismatch to those of the
+# unchanged RTL, or stop the bench where the unchanged RTL does not stop.
 UNIT_FAULTS := build/unit_faults
 UNIT_SCHEDULER_FAULTS := $(sort $(wildcard tests/unit_faults/scheduler_*.patch))
 
@@ -35,28 +35,19 @@ unit-scheduler-faults: $(UNIT_SCHEDULER_VECTORS)
 	@echo "unchanged RTL"; \
 	$(MAKE) --no-print-directory unit-scheduler UNIT_SCHEDULER_LOG=$(UNIT_FAULTS)/scheduler_unchanged.log \
 	  > $(UNIT_FAULTS)/scheduler_unchanged.make.log 2>&1; \
-	base=$$(grep -m1 "^BENCH FAIL" $(UNIT_FAULTS)/scheduler_unchanged.log || true); \
-	if [ -n "$$base" ]; then \
-	  echo "unchanged RTL fails at $${base#BENCH FAIL }"; \
-	elif tail -1 $(UNIT_FAULTS)/scheduler_unchanged.log | grep -q "BENCH PASS"; then \
-	  echo "unchanged RTL passes"; \
-	else \
-	  echo "FAIL: the unchanged RTL gave no verdict, see $(UNIT_FAULTS)/scheduler_unchanged.log"; exit 1; \
-	fi; \
+	base=$$(grep -E "^BENCH (PASS|FAIL)" $(UNIT_FAULTS)/scheduler_unchanged.log | tail -1); \
+	test -n "$$base" || { echo "FAIL: the unchanged RTL gave no verdict, see $(UNIT_FAULTS)/scheduler_unchanged.log"; exit 1; }; \
+	echo "unchanged RTL: $$base"; \
 	caught=0; total=0; \
 	for patch in $(UNIT_SCHEDULER_FAULTS); do \
 	  name=$$(basename $$patch .patch); work=$(UNIT_FAULTS)/$$name; total=$$((total + 1)); \
 	  rm -rf $$work; mkdir -p $$work; cp -r rtl $$work/rtl; \
 	  patch -d $$work -p1 --forward --batch --quiet < $$patch || { echo "FAIL: $$name does not apply"; exit 1; }; \
 	  $(MAKE) --no-print-directory unit-scheduler UNIT_RTL=$$work/rtl UNIT_SCHEDULER_LOG=$$work/sim.log > $$work/make.log 2>&1; \
-	  verdict=$$(grep -m1 "^BENCH FAIL" $$work/sim.log || true); \
-	  if [ -z "$$verdict" ]; then \
-	    echo "$$name: NOT CAUGHT, last line: $$(tail -1 $$work/sim.log)"; \
-	  elif [ "$$verdict" = "$$base" ]; then \
-	    echo "$$name: NOT CAUGHT, it fails only where the unchanged RTL fails"; \
-	  else \
-	    caught=$$((caught + 1)); echo "$$name: caught at $${verdict#BENCH FAIL }"; \
+	  if verdict=$$(python3 scripts/bench_mismatches.py caught --base $(UNIT_FAULTS)/scheduler_unchanged.log --log $$work/sim.log); then \
+	    caught=$$((caught + 1)); \
 	  fi; \
+	  echo "$$name: $$verdict"; \
 	done; \
 	echo "$$caught of $$total scheduler faults caught"; \
 	test $$caught -eq $$total

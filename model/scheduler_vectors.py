@@ -79,6 +79,7 @@ class Job:
     track: int = None
     hold_run: int = 0
     hold_writeback: int = 0
+    writeback_request: tuple = None
     outcomes: list = None
     pending: tuple = None
     visits: object = None
@@ -171,7 +172,7 @@ class Scan:
                 self.reads.append((track, job.state, job.name))
                 self.finished.append(job)
         for track, state, name in self.reads:
-            host.append(f"Q {track} {words_text(state)} {name}")
+            host.append(f"Q {track} {words_text(state)} {name}/readback")
             if track in JOB_TRACKS:
                 self.free_tracks.append(track)
             self.host_reads += 1
@@ -192,11 +193,15 @@ class Scan:
         visits = []
         order = [BARRIER] + sorted(track for track in self.valid
                                    if track != BARRIER and not self.in_flight(track))
+        requests = [f"H {track} {self.jobs[track].writeback_request[0]} {self.jobs[track].writeback_request[1]}"
+                    for track in order if track in self.jobs and self.jobs[track].writeback_request]
+        assert len(requests) <= 1, f"{segment}: more than one write-back request in a round"
         for track in order:
             visits.append(self.visit(track, enable and not sample_reset))
         self.lines += boundary
         self.lines.append(f"R {self.round} {int(enable)} {int(sample_reset)} {len(visits)} {segment}")
         self.lines += host
+        self.lines += requests
         self.lines += visits
         self.round += 1
 

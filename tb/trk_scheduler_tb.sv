@@ -11,6 +11,7 @@ module trk_scheduler_tb;
   localparam int LATE_WAIT_MAX = 4;
   localparam int PROGRESS_ROUNDS = 1000;
   localparam int NO_VISIT = -1;
+  localparam int MISMATCH_MAX = 1000;
   localparam bit [3:0] CMD_READ = 4'h1;
   localparam bit [3:0] CMD_WRITE = 4'h2;
   localparam bit [3:0] CMD_SET = 4'h4;
@@ -32,6 +33,7 @@ module trk_scheduler_tb;
   logic [N_LANES-1:0]         res_ready = '0;
   logic [N_LANES-1:0]         writeback_done = '0;
   logic                       scan_hold = 1'b0;
+  logic                       writeback_hold = 1'b0;
 
   // Scheduler and table
   logic                       host_cmd_busy;
@@ -105,7 +107,8 @@ module trk_scheduler_tb;
     .missed_count_increment (missed_count_increment)
   );
 
-  // The write-back read port stands idle except to hold the scan between rounds.
+  // The write-back read port holds the scan between rounds. An H line of the
+  // vectors raises it for a few cycles within a round to hold off a late write.
   trk_track_table #(
     .N_LANES (N_LANES)
   ) u_track_table (
@@ -136,7 +139,7 @@ module trk_scheduler_tb;
     .late_write_track        (late_write_track),
     .late_write_data         (late_write_data),
     .late_write_grant        (late_write_grant),
-    .writeback_read_request  (scan_hold),
+    .writeback_read_request  (scan_hold || writeback_hold),
     .writeback_write_request (1'b0),
     .writeback_track         (8'd0),
     .writeback_state_data    (192'd0),
@@ -160,6 +163,9 @@ module trk_scheduler_tb;
   int           round_host_first[$];
   int           round_visit_first[$];
   int           round_visit_count[$];
+  int           round_hold_track[$];
+  int           round_hold_offset[$];
+  int           round_hold_cycles[$];
   byte          action_kind[$];
   int           action_value[$];
   byte          host_kind[$];
@@ -195,12 +201,35 @@ module trk_scheduler_tb;
   int                 host_reads = 0;
   int                 host_writes = 0;
   int                 commands = 0;
+  int                 cycle = 0;
+  int                 hold_first = -1;
+  int                 hold_last = -1;
+  int                 barrier_grant_cycle = -1;
+  int                 scan_cycles = 0;
+  int                 scan_cycles_min = 0;
+  int                 scan_cycles_max = 0;
+  int                 mismatches = 0;
+  int                 mismatched_evaluations = 0;
+  int                 mismatched_reads = 0;
+  int                 round_mismatches = 0;
+  string              first_mismatch = "";
 
   task automatic fail(input string message);
-    $display("compared %0d evaluations (%0d due, %0d late, %0d waiting, %0d skipped) before the failure",
-             compared, compared_due, compared_late, compared_waiting, compared_skipped);
+    $display("compared %0d evaluations (%0d due, %0d late, %0d waiting, %0d skipped), %0d mismatches before the failure",
+             compared, compared_due, compared_late, compared_waiting, compared_skipped, mismatches);
     $display("BENCH FAIL %s", message);
     $fatal(1, "scheduler unit bench failed");
+  endtask
+
+  // Report a departure from the model and go on
+  task automatic mismatch(input string step, input string where, input string message);
+    if (first_mismatch == "")
+      first_mismatch = step;
+    mismatches++;
+    round_mismatches++;
+    $display("MISMATCH %s: %s", where, message);
+    if (mismatches >= MISMATCH_MAX)
+      fail($sformatf("stopped after %0d mismatches, first at %s", mismatches, first_mismatch));
   endtask
 
   function automatic string describe(input int visit);
@@ -278,6 +307,18 @@ module trk_scheduler_tb;
           round_host_first.push_back(host_kind.size());
           round_visit_first.push_back(visit_track.size());
           round_visit_count.push_back(count);
+          round_hold_track.push_back(-1);
+          round_hold_offset.push_back(0);
+          round_hold_cycles.push_back(0);
+        end
+        "H": begin
+          fields = $sscanf(line, "%s %d %d %d", kind, value, lane, count);
+          if (fields != 4 || value < 0 || value > 255 || lane < 1 || lane > 16 || count < 1 || count > 8
+              || round_hold_track[$] >= 0)
+            fail($sformatf("%s line %0d: bad write-back request line", path, line_number));
+          round_hold_track[$] = value;
+          round_hold_offset[$] = lane;
+          round_hold_cycles[$] = count;
         end
         "W", "Q": begin
           step = "";
@@ -337,44 +378,68 @@ module trk_scheduler_tb;
   endtask
 
   // Check one cycle of the ports
+  //
+  // A departure of an evaluation from the model is reported and the run goes
+  // on, so that a track can be followed over later scans. The lane checks then
+  // follow the commits that the RTL made. Every other fault ends the run.
   task automatic check_outcome(input int visit);
-    bit expect_commit;
-    bit expect_late;
-    bit late_new;
-    int lane;
+    bit    expect_commit;
+    bit    expect_late;
+    bit    late_new;
+    int    lane;
+    string problems[$];
+    string text;
 
-    if ($isunknown({commit_valid, late_write_request, late_write_grant, missed_count_increment, slot_busy,
-                    lane_busy, clk_en, slot_cancel, scan_read_request, scan_read_grant, state_read_scan,
-                    host_cmd_busy, host_read_done, host_refused}))
+    if ($isunknown({commit_valid, commit_lane, late_write_request, late_write_grant, missed_count_increment,
+                    slot_busy, lane_busy, clk_en, slot_cancel, scan_read_request, scan_read_grant,
+                    state_read_scan, host_cmd_busy, host_read_done, host_refused}))
       fail($sformatf("round %0d: unknown value on a control output", current_round));
     expect_commit = visit != NO_VISIT && visit_code[visit] == "D";
     expect_late = visit != NO_VISIT && visit_code[visit] == "L";
     late_new = late_write_request && !late_pending;
 
-    if (commit_valid && !expect_commit)
-      fail(visit == NO_VISIT ? $sformatf("slot start of track %0d on lane %0d with no evaluation",
-                                         commit_track, commit_lane)
-                             : $sformatf("%s: expected outcome %s, got a slot start on lane %0d",
-                                         describe(visit), string'(visit_code[visit]), commit_lane));
-    if (expect_commit && !commit_valid)
-      fail($sformatf("%s: expected a slot start on lane %0d, got none", describe(visit), visit_lane[visit]));
-    if (expect_commit && (commit_track !== 8'(visit_track[visit]) || commit_lane !== 3'(visit_lane[visit])))
-      fail($sformatf("%s: expected slot start of track %0d on lane %0d, got track %0d on lane %0d",
-                     describe(visit), visit_track[visit], visit_lane[visit], commit_track, commit_lane));
-    if (late_new && !expect_late)
-      fail(visit == NO_VISIT ? $sformatf("late write of track %0d with no evaluation", late_write_track)
-                             : $sformatf("%s: expected outcome %s, got a late write", describe(visit),
-                                         string'(visit_code[visit])));
-    if (expect_late && !late_new)
-      fail($sformatf("%s: expected a late write of %016x, got none (late write %s)", describe(visit),
-                     visit_ts2[visit], late_write_request ? "still pending" : "idle"));
-    if (expect_late && (late_write_track !== 8'(visit_track[visit]) || late_write_data !== visit_ts2[visit]))
-      fail($sformatf("%s: expected late write of track %0d with ts2 %016x, got track %0d with %016x",
-                     describe(visit), visit_track[visit], visit_ts2[visit], late_write_track, late_write_data));
-    if (missed_count_increment !== 3'(expect_late))
-      fail(visit == NO_VISIT ? $sformatf("miss count of %0d with no evaluation", missed_count_increment)
-                             : $sformatf("%s: expected miss count %0d, got %0d", describe(visit),
-                                         expect_late, missed_count_increment));
+    // Only an evaluation can explain an action
+    if (visit == NO_VISIT) begin
+      if (commit_valid)
+        fail($sformatf("slot start of track %0d on lane %0d with no evaluation", commit_track, commit_lane));
+      if (late_new)
+        fail($sformatf("late write of track %0d with no evaluation", late_write_track));
+      if (missed_count_increment !== '0)
+        fail($sformatf("miss count of %0d with no evaluation", missed_count_increment));
+    end
+
+    // Compare the outcome with the model's
+    if (visit != NO_VISIT) begin
+      if (commit_valid && !expect_commit)
+        problems.push_back($sformatf("expected outcome %s, got a slot start on lane %0d", string'(visit_code[visit]),
+                                     commit_lane));
+      if (expect_commit && !commit_valid)
+        problems.push_back($sformatf("expected a slot start on lane %0d, got none", visit_lane[visit]));
+      if (expect_commit && commit_valid
+          && (commit_track !== 8'(visit_track[visit]) || commit_lane !== 3'(visit_lane[visit])))
+        problems.push_back($sformatf("expected slot start of track %0d on lane %0d, got track %0d on lane %0d",
+                                     visit_track[visit], visit_lane[visit], commit_track, commit_lane));
+      if (late_new && !expect_late)
+        problems.push_back($sformatf("expected outcome %s with ts2 %016x, got a late write of track %0d with %016x",
+                                     string'(visit_code[visit]), visit_ts2[visit], late_write_track,
+                                     late_write_data));
+      if (expect_late && !late_new)
+        problems.push_back($sformatf("expected a late write of %016x, got none (late write %s)", visit_ts2[visit],
+                                     late_write_request ? "still pending" : "idle"));
+      if (expect_late && late_new
+          && (late_write_track !== 8'(visit_track[visit]) || late_write_data !== visit_ts2[visit]))
+        problems.push_back($sformatf("expected late write of track %0d with ts2 %016x, got track %0d with %016x",
+                                     visit_track[visit], visit_ts2[visit], late_write_track, late_write_data));
+      if (missed_count_increment !== 3'(expect_late))
+        problems.push_back($sformatf("expected miss count %0d, got %0d", expect_late, missed_count_increment));
+      if (problems.size() > 0) begin
+        text = problems[0];
+        for (int index = 1; index < problems.size(); index++)
+          text = {text, "; ", problems[index]};
+        mismatch(visit_step[visit], describe(visit), text);
+        mismatched_evaluations++;
+      end
+    end
 
     // Count the evaluation
     if (visit != NO_VISIT) begin
@@ -388,11 +453,13 @@ module trk_scheduler_tb;
     end
 
     // Follow the lanes
-    if (expect_commit) begin
-      lane = visit_lane[visit];
+    if (commit_valid) begin
+      lane = int'(commit_lane);
+      if (lane >= N_LANES)
+        fail($sformatf("round %0d: slot start on lane %0d of %0d", current_round, lane, N_LANES));
       expect_busy[lane] = 1'b1;
       expect_running[lane] = 1'b1;
-      lane_owner[lane] = visit_track[visit];
+      lane_owner[lane] = int'(commit_track);
     end
     if (lane_busy !== expect_busy || slot_busy !== expect_busy)
       fail($sformatf("round %0d: lane busy %03b, expected %03b", current_round, lane_busy, expect_busy));
@@ -451,7 +518,25 @@ module trk_scheduler_tb;
       // Present the visit's sample time with its read data
       if (read_stage2 != NO_VISIT)
         now <= visit_now[read_stage2];
+
+      // Raise the write-back read request that the round asks for
+      if (scan_read_grant && round_hold_track[current_round] >= 0
+          && scan_read_track == 8'(round_hold_track[current_round])) begin
+        hold_first = cycle + round_hold_offset[current_round];
+        hold_last = hold_first + round_hold_cycles[current_round] - 1;
+      end
+      writeback_hold <= cycle + 1 >= hold_first && cycle + 1 <= hold_last;
+
+      // Time the scan from the barrier's grant until it is back there
+      if (scan_read_grant && scan_read_track == 8'(barrier_track)) begin
+        barrier_grant_cycle = cycle;
+        scan_cycles = 0;
+      end else if (scan_read_request && scan_read_track == 8'(barrier_track) && barrier_grant_cycle >= 0
+                   && scan_cycles == 0) begin
+        scan_cycles = cycle - barrier_grant_cycle;
+      end
     end
+    cycle++;
   end
 
   // Host commands through the table's port
@@ -543,9 +628,15 @@ module trk_scheduler_tb;
         host_writes++;
       end else begin
         host_command(CMD_READ, host_track_number[index], '0, read_state);
-        if (read_state !== host_words[index])
-          fail($sformatf("host read of track %0d after %s: expected %048x, got %048x",
-                         host_track_number[index], host_step[index], host_words[index], read_state));
+        if ($isunknown(read_state))
+          fail($sformatf("host read of track %0d for %s returned unknown bits", host_track_number[index],
+                         host_step[index]));
+        if (read_state !== host_words[index]) begin
+          mismatch(host_step[index], $sformatf("%s (round %0d, track %0d)", host_step[index], round,
+                                               host_track_number[index]),
+                   $sformatf("host read expected %048x, got %048x", host_words[index], read_state));
+          mismatched_reads++;
+        end
         host_reads++;
       end
     end
@@ -553,7 +644,7 @@ module trk_scheduler_tb;
     // Wait for every visit and its outcome
     cycles = 0;
     while (visit_next < visit_end || read_stage1 != NO_VISIT || read_stage2 != NO_VISIT
-           || eval_stage1 != NO_VISIT || eval_stage2 != NO_VISIT || late_write_request) begin
+           || eval_stage1 != NO_VISIT || eval_stage2 != NO_VISIT || late_write_request || writeback_hold) begin
       @(posedge clk);
       cycles++;
       if (cycles > ROUND_CYCLES_MAX)
@@ -564,6 +655,19 @@ module trk_scheduler_tb;
     end
     scan_hold <= 1'b1;
     wait_parked(round);
+    @(posedge clk);
+
+    // Report the scan period of each round
+    if (scan_cycles == 0)
+      fail($sformatf("round %0d: scan period not measured", round));
+    if (round == 0 || scan_cycles < scan_cycles_min)
+      scan_cycles_min = scan_cycles;
+    if (scan_cycles > scan_cycles_max)
+      scan_cycles_max = scan_cycles;
+    if (round_mismatches > 0)
+      $display("round %0d (%s): %0d mismatches, scan of %0d cycles", round, round_segment[round],
+               round_mismatches, scan_cycles);
+    round_mismatches = 0;
   endtask
 
   initial begin
@@ -609,6 +713,13 @@ module trk_scheduler_tb;
              host_writes, host_reads, commands);
     $display("compared %0d evaluations (%0d due, %0d late, %0d waiting, %0d skipped)", compared,
              compared_due, compared_late, compared_waiting, compared_skipped);
+    $display("scan of %0d to %0d cycles a round", scan_cycles_min, scan_cycles_max);
+    if (mismatches > 0) begin
+      $display("%0d mismatches: %0d in evaluations and %0d in host reads", mismatches, mismatched_evaluations,
+               mismatched_reads);
+      $display("BENCH FAIL %0d mismatches, first at %s", mismatches, first_mismatch);
+      $fatal(1, "scheduler unit bench failed");
+    end
     $display("BENCH PASS");
     $finish;
   end
