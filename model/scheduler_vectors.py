@@ -354,6 +354,78 @@ def back_to_back_lates():
     return [("late_back_to_back", jobs, {})]
 
 
+# The same pair visited again one and two scans later
+def late_follow_on():
+    jobs = [Job(f"late_follow_on/track{track}", track_state(0x3000_0000, 0x2FF0_0000, 0x400),
+                clock_plan(-100, 3), track=track) for track in (100, 101)]
+    return [("late_follow_on", jobs, {})]
+
+
+# Track 100 needs 1 or 4 late visits to catch up, and track 101 is one
+# interval late. Both see the same now. The second number of a segment is the
+# lead of track 101's next burst at the first visit, after one interval is
+# added. The leader's lead of -50 or -6192 leaves it not due once it is caught
+# up, so that it never takes a lane.
+BEHIND_INTERVAL = 128
+BEHIND_NOW = 0x3000_0000
+BEHIND_CASES = ((1, -50, (371, 372)), (4, -6192, (217, 218, 833, 834)))
+
+
+def late_behind():
+    segments = []
+    for late_visits, leader_lead, aheads in BEHIND_CASES:
+        for ahead in aheads:
+            name = f"late_behind{late_visits}_{ahead}"
+            jobs = []
+            for track, lead in ((100, leader_lead), (101, ahead - 16 * BEHIND_INTERVAL)):
+                state = track_state(BEHIND_NOW + lead, BEHIND_NOW - 0x10_0000, BEHIND_INTERVAL)
+                jobs.append(Job(f"{name}/track{track}", state, clock_plan(lead, late_visits + 3), track=track))
+            segments.append((name, jobs, {}))
+    return segments
+
+
+# Six late tracks in a row of indices
+RUN_TRACKS = range(100, 106)
+
+
+def late_run():
+    jobs = [Job(f"late_run/track{track}", track_state(0x3000_0000, 0x2FF0_0000, 0x400), relative_plan(leads(-100)),
+                track=track) for track in RUN_TRACKS]
+    return [("late_run", jobs, {})]
+
+
+# Two late tracks 1 to 4 indices apart. The bench holds the leader's late write
+# off with a write-back read request from the cycle in which the late write is
+# first requested, 4 cycles after the leader's scan read.
+SPACING_DISTANCES = (1, 2, 3, 4)
+SPACING_HOLDS = (0, 1, 2, 3)
+LATE_REQUEST_OFFSET = 4
+
+
+def late_spacing():
+    segments = []
+    for hold in SPACING_HOLDS:
+        for distance in SPACING_DISTANCES:
+            name = f"late_spacing_d{distance}_hold{hold}"
+            request = (LATE_REQUEST_OFFSET, hold) if hold else None
+            jobs = [Job(f"{name}/track{track}", track_state(0x3000_0000, 0x2FF0_0000, 0x400),
+                        relative_plan(leads(-100)), track=track,
+                        writeback_request=request if track == 100 else None)
+                    for track in (100, 100 + distance)]
+            segments.append((name, jobs, {}))
+
+    # A due track between them adds its commit to a one-cycle write-back
+    name = "late_spacing_d3_hold1_commit"
+    jobs = [Job(f"{name}/track100", track_state(0x3000_0000, 0x2FF0_0000, 0x400), relative_plan(leads(-100)),
+                track=100, writeback_request=(LATE_REQUEST_OFFSET, 1)),
+            Job(f"{name}/track101", track_state(0x3000_0000, 0x2FF0_0000, 0x400), relative_plan(leads(500)),
+                track=101),
+            Job(f"{name}/track103", track_state(0x3000_0000, 0x2FF0_0000, 0x400), relative_plan(leads(-100)),
+                track=103)]
+    segments.append((name, jobs, {}))
+    return segments
+
+
 # The 20 passes of the rate-fit test, with three more gaps drawn after each so
 # that its last write-backs also have a following burst
 def pass_bursts(seed):
@@ -441,7 +513,8 @@ def main():
         clipped_count += clipped
         rounds = scan.run_segment(f"pass{seed:02d}", jobs, active=PASS_ACTIVE)
         print(f"pass {seed:2d}: {len(jobs)} write-backs, {rounds} rounds")
-    for name, jobs, settings in back_to_back_lates():
+    for name, jobs, settings in (back_to_back_lates() + late_follow_on() + late_behind() + late_spacing()
+                                 + late_run()):
         rounds = scan.run_segment(name, jobs, **settings)
         print(f"{name}: {len(jobs)} tracks, {rounds} rounds")
 
@@ -464,7 +537,29 @@ def main():
         "interval_max/top_bit": ["late", "late", "not due"],
         "late_back_to_back/track100": ["late"],
         "late_back_to_back/track101": ["late"],
+        "late_follow_on/track100": ["late", "not due", "not due"],
+        "late_follow_on/track101": ["late", "not due", "not due"],
+        "late_spacing_d3_hold1_commit/track100": ["late"],
+        "late_spacing_d3_hold1_commit/track101": ["start"],
+        "late_spacing_d3_hold1_commit/track103": ["late"],
     }
+    behind = {
+        (1, 371): ["late", "start", "late", "not due"],
+        (1, 372): ["late", "start", "start", "late"],
+        (4, 217): ["late", "late"] + ["not due"] * 5,
+        (4, 218): ["late", "start", "late"] + ["not due"] * 4,
+        (4, 833): ["late"] + ["start"] * 4 + ["late", "not due"],
+        (4, 834): ["late"] + ["start"] * 5 + ["late"],
+    }
+    for (late_visits, ahead), outcomes in behind.items():
+        expected[f"late_behind{late_visits}_{ahead}/track100"] = ["late"] * late_visits + ["not due"] * 3
+        expected[f"late_behind{late_visits}_{ahead}/track101"] = outcomes
+    for track in RUN_TRACKS:
+        expected[f"late_run/track{track}"] = ["late"]
+    for hold in SPACING_HOLDS:
+        for distance in SPACING_DISTANCES:
+            for track in (100, 100 + distance):
+                expected[f"late_spacing_d{distance}_hold{hold}/track{track}"] = ["late"]
     for name in ("scheduler_disabled", "sample_path_reset"):
         expected[f"{name}/window"] = ["not due", "wait", "wait", "wait", "late", "late"]
         expected[f"{name}/wrap"] = ["wait", "wait", "late"]
