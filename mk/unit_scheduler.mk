@@ -30,7 +30,7 @@ UNIT_SCHEDULER_KNOWN := tests/unit_known_misses/scheduler.txt
 unit-scheduler-known: $(UNIT_SCHEDULER_VECTORS)
 	mkdir -p $(dir $(UNIT_SCHEDULER_LOG))
 	-$(call simulate,trk_scheduler_tb,tb/trk_scheduler_tb.sv $(UNIT_SCHEDULER_RTL) $(UNIT_SCHEDULER_MODELS),+vectors=$(UNIT_SCHEDULER_VECTORS),$(UNIT_SCHEDULER_LOG))
-	python3 scripts/bench_mismatches.py known --list $(UNIT_SCHEDULER_KNOWN) --log $(UNIT_SCHEDULER_LOG)
+	python3 tb/bench_mismatches.py known --list $(UNIT_SCHEDULER_KNOWN) --log $(UNIT_SCHEDULER_LOG)
 
 # Each patch, on its own copy of the RTL, must add a mismatch to those of the
 # unchanged RTL, or stop the bench where the unchanged RTL does not stop.
@@ -52,7 +52,7 @@ unit-scheduler-faults: $(UNIT_SCHEDULER_VECTORS)
 	  rm -rf $$work; mkdir -p $$work; cp -r rtl $$work/rtl; \
 	  patch -d $$work -p1 --forward --batch --quiet < $$patch || { echo "FAIL: $$name does not apply"; exit 1; }; \
 	  $(MAKE) --no-print-directory unit-scheduler UNIT_RTL=$$work/rtl UNIT_SCHEDULER_LOG=$$work/sim.log > $$work/make.log 2>&1; \
-	  if verdict=$$(python3 scripts/bench_mismatches.py caught --base $(UNIT_FAULTS)/scheduler_unchanged.log --log $$work/sim.log); then \
+	  if verdict=$$(python3 tb/bench_mismatches.py caught --base $(UNIT_FAULTS)/scheduler_unchanged.log --log $$work/sim.log); then \
 	    caught=$$((caught + 1)); \
 	  fi; \
 	  echo "$$name: $$verdict"; \
