@@ -1,5 +1,6 @@
 # Elbe-TRK reference model
 
+import bisect
 import heapq
 import math
 import random
@@ -469,25 +470,66 @@ NOMINAL = Timing()
 
 
 class SampleStream:
-    def __init__(self, words):
-        self.words = list(words)
-        self.sample_i = [to_signed(word >> 6, 6) for word in self.words]
-        self.sample_q = [to_signed(word, 6) for word in self.words]
-        self.overrange = [0]
-        for word in self.words:
-            self.overrange.append(self.overrange[-1] + ((word >> 12) & 1))
+    """Samples from sample 0 on, or segments of samples with zeros between them."""
+
+    def __init__(self, words=None, segments=None):
+        if segments is None:
+            segments = [(0, words)]
+        self.starts = []
+        self.stops = []
+        self.sample_i = []
+        self.sample_q = []
+        self.overrange = []
+        before = 0
+        for start, segment in segments:
+            segment = list(segment)
+            if self.stops and start < self.stops[-1]:
+                raise ValueError(f"sample segment at {start} overlaps the one before")
+            self.starts.append(start)
+            self.stops.append(start + len(segment))
+            self.sample_i.append([to_signed(word >> 6, 6) for word in segment])
+            self.sample_q.append([to_signed(word, 6) for word in segment])
+            counts = [before]
+            for word in segment:
+                counts.append(counts[-1] + ((word >> 12) & 1))
+            before = counts[-1]
+            self.overrange.append(counts)
         self.cache = {}
+
+    @property
+    def span(self):
+        return self.stops[-1] if self.stops else 0
 
     def window(self, start, length):
         stop = start + length
-        sample_i = self.sample_i[start:stop]
-        sample_q = self.sample_q[start:stop]
-        missing = length - len(sample_i)
-        return sample_i + [0] * missing, sample_q + [0] * missing
+        if len(self.starts) == 1 and self.starts[0] == 0:
+            sample_i = self.sample_i[0][start:stop]
+            sample_q = self.sample_q[0][start:stop]
+            missing = length - len(sample_i)
+            return sample_i + [0] * missing, sample_q + [0] * missing
+
+        # Fill from every segment that overlaps the window
+        sample_i = [0] * length
+        sample_q = [0] * length
+        first = max(0, bisect.bisect_right(self.stops, start))
+        for index in range(first, len(self.starts)):
+            begin = max(start, self.starts[index])
+            end = min(stop, self.stops[index])
+            if begin >= stop:
+                break
+            if end <= begin:
+                continue
+            offset = begin - self.starts[index]
+            sample_i[begin - start:end - start] = self.sample_i[index][offset:offset + end - begin]
+            sample_q[begin - start:end - start] = self.sample_q[index][offset:offset + end - begin]
+        return sample_i, sample_q
 
     def overrange_count(self, time):
-        index = max(0, min(time, len(self.words)))
-        return self.overrange[index]
+        index = bisect.bisect_right(self.starts, time) - 1
+        if index < 0:
+            return 0
+        counts = self.overrange[index]
+        return counts[max(0, min(time - self.starts[index], len(counts) - 1))]
 
     def burst(self, start, load_freq, load_rate, load_phase, cfg):
         key = (start, load_freq, load_rate, load_phase, cfg)
@@ -495,6 +537,33 @@ class SampleStream:
             sample_i, sample_q = self.window(start, cfg.burst_len)
             self.cache[key] = run_burst(sample_i, sample_q, load_freq, load_rate, load_phase, cfg)
         return self.cache[key]
+
+
+def read_samples(path):
+    """Sample stream of a case's samples.hex. A line @N moves to sample N (hex), and zeros
+    fill the samples that no line gives."""
+    segments = []
+    position = 0
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            if line.startswith("@"):
+                target = int(line[1:], 16)
+                if target < position:
+                    raise ValueError(f"{path}:{number}: @{line[1:]} goes back to an earlier sample")
+                position = target
+                segments.append((position, []))
+                continue
+            word = int(line, 16)
+            if word >> 13:
+                raise ValueError(f"{path}:{number}: sample {line} has more than 13 bits")
+            if not segments or segments[-1][0] + len(segments[-1][1]) != position:
+                segments.append((position, []))
+            segments[-1][1].append(word)
+            position += 1
+    return SampleStream(segments=[segment for segment in segments if segment[1]] or [(0, [])])
 
 
 @dataclass
@@ -561,7 +630,7 @@ def visit_outcome(next_time, now, interval, enabled, free_lane):
 
 
 class Chip:
-    def __init__(self, n_lanes, stream, timing=NOMINAL):
+    def __init__(self, n_lanes, stream, timing=NOMINAL, time_base=0):
         if not 1 <= n_lanes <= 5:
             raise ValueError("N_LANES must be 1 to 5")
         self.n_lanes = n_lanes
@@ -569,6 +638,7 @@ class Chip:
         self.timing = timing
         self.rng = random.Random(timing.seed)
         self.now = 0
+        self.time_base = time_base
         self.held_since = None
         self.held_spans = []
         self.regs = {address: 0 for address in WRITE_MASKS}
@@ -606,11 +676,13 @@ class Chip:
                          eshift=fll & 0x1F, kf=(fll >> 8) & 0xF, kr=(fll >> 12) & 0xF,
                          k1=(fll >> 16) & 0xFF, k2=fll >> 24)
 
+    # The sample time counts on from time_base and is not wrapped here: fields and reads
+    # take it modulo 2^32
     def sample_time(self):
         held = sum(stop - begin for begin, stop in self.held_spans)
         if self.held_since is not None:
-            return self.held_since - held
-        return self.now - held
+            return self.time_base + self.held_since - held
+        return self.time_base + self.now - held
 
     def captured_overrange(self, time):
         if self.held_since is not None:
@@ -952,8 +1024,8 @@ class Chip:
         return self.result
 
 
-def run_case(n_lanes, words, actions, timing=NOMINAL, stream=None):
+def run_case(n_lanes, words, actions, timing=NOMINAL, stream=None, time_base=0):
     if stream is None:
         stream = SampleStream(words)
-    chip = Chip(n_lanes, stream, timing)
+    chip = Chip(n_lanes, stream, timing, time_base)
     return chip, chip.run(actions)

@@ -13,8 +13,8 @@ from elbe_trk_model import (
     LATE, LEAD, MASK32, MASK60, MEAS_DROP, MEAS_POP, MISSED, RATE_LSB_HZ_PER_S, SIN, STATUS,
     TRACK_CMD, TRACK_SEL, TRACK_STAT, TRACK_W0, Chip, DspConfig, FllLane, HostAction,
     SampleStream, Timing, TrackState, fit_rate, freq_to_hz, hz_per_s_to_rate, hz_to_freq,
-    LARGEST_STABLE_GAIN, Record, loop_gain, predict, run_burst, run_case, saturate, shift_error,
-    to_signed, update_track,
+    LARGEST_STABLE_GAIN, Record, loop_gain, predict, read_samples, run_burst, run_case, saturate,
+    shift_error, to_signed, update_track,
 )
 
 SYNC_WORD = gen_cases.SYNC_WORD
@@ -580,3 +580,46 @@ def test_interrupt_pin_follows_enabled_bits():
     assert chip.irq() == 0
     chip.queue_record(sample_record(0))
     assert chip.irq() == 1 and chip.status_pins() == (0, 1)
+
+
+# Sparse samples, the sample time base and the long cases
+def test_sparse_samples_read_back(tmp_path):
+    path = tmp_path / "samples.hex"
+    path.write_text("# sparse\n@00000010\n1041\n0fff\n@00000100\n1002\n0003\n")
+    stream = read_samples(path)
+    assert stream.span == 0x102
+    sample_i, sample_q = stream.window(0x0F, 4)
+    assert sample_i == [0, 1, -1, 0] and sample_q == [0, 1, -1, 0]
+    sample_i, sample_q = stream.window(0xFF, 4)
+    assert sample_i == [0, 0, 0, 0] and sample_q == [0, 2, 3, 0]
+    assert [stream.overrange_count(time) for time in (0, 0x11, 0x12, 0x100, 0x101, 0x200)] == \
+        [0, 1, 1, 1, 2, 2]
+
+    # A dense file reads as one segment from sample 0
+    dense = read_samples(CASES_DIR / "basic" / "samples.hex")
+    words = [int(line, 16) for line in
+             (CASES_DIR / "basic" / "samples.hex").read_text().splitlines()[1:]]
+    assert dense.span == len(words)
+    assert dense.window(5000, 300) == SampleStream(words).window(5000, 300)
+
+    path.write_text("@00000010\n0001\n@00000008\n0001\n")
+    with pytest.raises(ValueError):
+        read_samples(path)
+
+
+def test_sample_time_base_wraps():
+    base = (1 << 32) - 3000
+    chip = Chip(2, SampleStream([0] * 20_000), Timing(), time_base=base)
+    for address, value in ((0x08, 1024), (0x09, 512), (0x0A, 0x00)):
+        chip.write(address, value)
+    actions = host_track(9, (base + 2500) & MASK32, interval=4096, last=(base - 5000) & MASK32)
+    actions += [HostAction(0, "W", CTRL, 2), HostAction(200, "R", 0x10), HostAction(9000, "R", 0x10),
+                HostAction(12000, "END")]
+    result = chip.run(actions)
+    reads = [result.reads[index][0] for index in sorted(result.reads)]
+    assert reads[0] >> 16 == 0xFFFF and reads[1] < 10000
+    starts = [burst.start for burst in result.bursts]
+    assert starts[:2] == [base + 2500, base + 2500 + 4096]
+    assert starts[0] < 1 << 32 < starts[0] + 1024
+    assert chip.table[9].last == max(burst.end for burst in result.bursts if burst.record) & MASK32
+    assert [record.start_offset for record in result.records][:2] == [s & MASK32 for s in starts[:2]]
