@@ -613,8 +613,8 @@ def test_sample_time_base_wraps():
     for address, value in ((0x08, 1024), (0x09, 512), (0x0A, 0x00)):
         chip.write(address, value)
     actions = host_track(9, (base + 2500) & MASK32, interval=4096, last=(base - 5000) & MASK32)
-    actions += [HostAction(0, "W", CTRL, 2), HostAction(200, "R", 0x10), HostAction(9000, "R", 0x10),
-                HostAction(12000, "END")]
+    actions += [HostAction(0, "W", CTRL, 2), HostAction(200, "R", 0x10),
+                HostAction(9000, "R", 0x10), HostAction(12000, "END")]
     result = chip.run(actions)
     reads = [result.reads[index][0] for index in sorted(result.reads)]
     assert reads[0] >> 16 == 0xFFFF and reads[1] < 10000
@@ -622,4 +622,45 @@ def test_sample_time_base_wraps():
     assert starts[:2] == [base + 2500, base + 2500 + 4096]
     assert starts[0] < 1 << 32 < starts[0] + 1024
     assert chip.table[9].last == max(burst.end for burst in result.bursts if burst.record) & MASK32
-    assert [record.start_offset for record in result.records][:2] == [s & MASK32 for s in starts[:2]]
+    offsets = [record.start_offset for record in result.records][:2]
+    assert offsets == [start & MASK32 for start in starts[:2]]
+
+
+def test_long_cases_regenerate_exactly(tmp_path):
+    for name in ("gaps", "wrap"):
+        gen_cases.generate(name, 3, 1, tmp_path, verbose=False)
+        for file in ("samples.hex", "host.txt", "expect.txt", "case.txt", "truth.txt"):
+            made = (tmp_path / name / file).read_bytes()
+            assert made == (CASES_DIR / name / file).read_bytes(), \
+                f"{name}/{file} differs from the committed case"
+        assert read_samples(tmp_path / name / "samples.hex").span == \
+            int(dict(line.split() for line in
+                     (tmp_path / name / "case.txt").read_text().splitlines()[1:])["samples"])
+
+
+def time_offset_wraps(update):
+    # The history time offset taken modulo 2^14 with no saturation, as if the clip were lost
+    def faulty(state, history, f_end, p_end, start, end, sync_ok):
+        span = ((end - state.last) & MASK32) % (1 << 27)
+        moved = TrackState(**{**state.__dict__, "last": (end - span) & MASK32})
+        return update(moved, history, f_end, p_end, start, end, sync_ok)
+    return faulty
+
+
+def test_generator_rejects_a_gap_prediction_off_the_carrier(monkeypatch):
+    import elbe_trk_model
+    faulty = time_offset_wraps(elbe_trk_model.update_track)
+    monkeypatch.setattr(elbe_trk_model, "update_track", faulty)
+    with pytest.raises(AssertionError, match="from the carrier"):
+        gen_cases.generate("gaps", 3, 1, None, verbose=False)
+
+
+def test_generator_rejects_a_burst_without_its_sync_word():
+    case = gen_cases.wrap(3, 1000 + gen_cases.CASE_SEEDS["wrap"])
+    segments = case.synthesize_segments()
+    result, _ = gen_cases.resolve(case, segments, SampleStream(segments=segments))
+    gen_cases.check_bursts(case, result, gen_cases.GAPS_LIMIT_HZ)
+    burst = next(burst for burst in result.bursts if burst.record is not None)
+    burst.record = Record(**{**burst.record.__dict__, "sync_ok": 0})
+    with pytest.raises(AssertionError, match="sync word"):
+        gen_cases.check_bursts(case, result, gen_cases.GAPS_LIMIT_HZ)
