@@ -993,30 +993,34 @@ def wrap(n_lanes, seed):
     near = Satellite("near", offset=-12500.0, rate=-370.0, amplitude=28.0)
     far = Satellite("far", offset=26000.0, rate=-95.0, amplitude=28.0)
     third = Satellite("third", offset=-33000.0, rate=140.0, amplitude=28.0)
-    straddle, across, late = 10, 11, 12
+    fourth = Satellite("fourth", offset=17000.0, rate=260.0, amplitude=28.0)
+    straddle, across, late, window = 10, 11, 12, 13
 
-    # Track 10 has a burst whose end wraps, track 11 a last time before the wrap and a next
-    # time after it, and track 12 is late just before the wrap and advanced across it
-    straddle_starts = [WRAP_AT + offset for offset in (-43000, -3000, 37000, 77000)]
+    # Track 10 has a burst that ends 4 samples after the wrap, track 11 a last time before the
+    # wrap and a next time after it, track 12 is late just before the wrap and advanced across
+    # it, and track 13 starts 16 samples after the wrap, so that its whole due window wraps
+    straddle_starts = [WRAP_AT + offset for offset in (-46140, -6140, 33860, 73860)]
     across_starts = [WRAP_AT + offset for offset in (-60000, -20000, 20000, 60000)]
     late_next = WRAP_AT - 200
-    late_interval = 44800
+    late_interval = 52800
     late_starts = [late_next + late_interval * k for k in (1, 2)]
+    window_starts = [WRAP_AT + 16]
     plans = ((straddle, near, straddle_starts), (across, far, across_starts),
-             (late, third, late_starts))
+             (late, third, late_starts), (window, fourth, window_starts))
     for track, satellite, starts in plans:
         for start in starts:
-            case.transmit(satellite, track, start)
+            case.transmit(satellite, track, start, delay=0 if start == WRAP_AT - 6140 else None)
     ends = [item.start + burst for item in case.transmissions]
 
     case.configure(0)
     case.write(case.last_time, CTRL, 0x2)
     plan = HostPlan(case)
     for track, satellite, starts, error in ((straddle, near, straddle_starts, 30.0),
-                                            (across, far, across_starts, -25.0)):
+                                            (across, far, across_starts, -25.0),
+                                            (window, fourth, window_starts, -20.0)):
         def start_track(time, track=track, satellite=satellite, starts=starts, error=error):
             written = align(time)
-            interval = starts[1] - starts[0]
+            interval = starts[1] - starts[0] if len(starts) > 1 else 1 << 20
             case.write_track(time, track, case.host_state(satellite, written, starts[0], interval,
                                                           error))
             case.set_valid(case.last_time, track)
