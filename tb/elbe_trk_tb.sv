@@ -61,6 +61,7 @@ module elbe_trk_tb;
   localparam real RESET_MIN  = 100.0;
   localparam real FIRST_FRAME = 50.0;
   localparam real FREQ_WORD_HZ = 80.0e6 / 4294967296.0;
+  localparam real PREDICTION_LIMIT_HZ = 64.0;
 
   // Chip pins
   logic       clk       = 1'b0;
@@ -240,8 +241,16 @@ module elbe_trk_tb;
   int        case_n_lanes     = 0;
   int        case_samples_n   = 0;
   int        case_concurrent  = 0;
+  bit [31:0] case_time_base   = '0;
+  int        case_span        = 0;
   string     case_keys[$];
   string     case_values[$];
+
+  // A case's samples.hex may move on with @N lines, so its samples lie in segments with zeros between
+  int        segment_start[$];
+  int        segment_first[$];
+  int        segment_length[$];
+  int        segment_cursor = 0;
 
   // Sample stream
   int        stream_kind   = STREAM_ZERO;
@@ -254,14 +263,23 @@ module elbe_trk_tb;
   int        samp_edges    = 0;
   event      sample_taken;
 
+  // Samples are asked for in rising order, so the segment is found from the last one
+  function automatic bit [12:0] case_word(int line_index);
+    if (segment_start.size() == 0 || line_index < 0)
+      return '0;
+    if (segment_cursor >= segment_start.size() || line_index < segment_start[segment_cursor])
+      segment_cursor = 0;
+    while (segment_cursor + 1 < segment_start.size() && line_index >= segment_start[segment_cursor + 1])
+      segment_cursor++;
+    if (line_index < segment_start[segment_cursor] ||
+        line_index >= segment_start[segment_cursor] + segment_length[segment_cursor])
+      return '0;
+    return case_samples[segment_first[segment_cursor] + line_index - segment_start[segment_cursor]][12:0];
+  endfunction
+
   function automatic bit [12:0] stream_word(int k);
-    int line_index;
-    if (k >= 0 && stream_kind == STREAM_CASE) begin
-      line_index = k - stream_shift;
-      if (line_index < 0 || line_index >= case_samples.size())
-        return '0;
-      return case_samples[line_index][12:0];
-    end
+    if (k >= 0 && stream_kind == STREAM_CASE)
+      return case_word(k - stream_shift);
     if (stream_kind == STREAM_DC && k >= ovf_from && k < ovf_to)
       return {1'b1, dc_i, dc_q};
     return synthetic_word(stream_kind, k, pattern_seed, dc_i, dc_q);
@@ -326,6 +344,25 @@ module elbe_trk_tb;
     dc_q = draw[5:0];
   endtask
 
+  // Exact checks of the long cases. Records are compared with word 2 exact, once the chip's
+  // 1PPS stamps have been read, and every read of a track's state before a burst gives the
+  // predicted frequency, which must equal the model's and lie near the true carrier.
+  bit        exact_records     = 1'b0;
+  bit        predict_check     = 1'b0;
+  int        pps_started       = 0;
+  bit [31:0] pps_model_time[int];
+  int        pps_offset[int];
+  bit [31:0] state_words[6];
+  bit [5:0]  state_seen        = '0;
+  bit [59:0] truth_load[string];
+  bit [31:0] truth_carrier[string];
+  int        truth_peak[string];
+  bit [1:0]  truth_checked[string];
+  int        predictions_checked = 0;
+  int        reads_off_burst   = 0;
+  real       worst_error_hz    = 0.0;
+  string     worst_burst       = "none";
+
   // Hold pps high for 80 samples from sample t. A chip reset cancels pulses that have not started.
   int reset_count = 0;
 
@@ -337,6 +374,7 @@ module elbe_trk_tb;
       return;
     #2.3;
     pps = 1'b1;
+    pps_started++;
     wait_sample(t + 80);
     #2.3;
     pps = 1'b0;
@@ -462,6 +500,73 @@ module elbe_trk_tb;
     return ID_UPPER | 32'(n_lanes);
   endfunction
 
+  // The stamp of the latest 1PPS edge moves the word 2 of the records that carry its count
+  task automatic take_pps_time(bit [31:0] value);
+    int offset;
+    if (pps_started == 0 || !pps_model_time.exists(pps_started))
+      return;
+    offset = int'(value - pps_model_time[pps_started]);
+    pps_offset[pps_started] = offset;
+    say($sformatf("1PPS edge %0d stamped at %08h, %0d samples from the model's", pps_started,
+                  value, offset));
+    if (offset < -6 || offset > 6)
+      note_error($sformatf("PPS_TIME %08h is %0d samples from the 1PPS edge at %08h, the model allows 6",
+                           value, offset, pps_model_time[pps_started]));
+  endtask
+
+  function automatic bit [59:0] carried_freq(bit [59:0] freq, bit [23:0] rate, bit [31:0] last,
+                                             bit [31:0] next);
+    longint    elapsed;
+    bit [63:0] product;
+    elapsed = longint'(32'(next - last) >> 8);
+    product = 64'(longint'($signed(rate)) * elapsed) << 8;
+    return freq + product[59:0];
+  endfunction
+
+  function automatic real abs_real(real x);
+    return (x < 0.0) ? -x : x;
+  endfunction
+
+  function automatic string burst_key(int track, int start);
+    return $sformatf("%0d@%0d", track, start);
+  endfunction
+
+  // Predicted frequency of the burst that the state read names with its next time
+  task automatic check_prediction();
+    int        track;
+    int        start;
+    string     key;
+    bit [59:0] predicted;
+    bit [31:0] error_words;
+    real       error_hz;
+    state_seen = '0;
+    track = int'(shadow[ADDR_TRACK_SEL][7:0]);
+    start = int'(state_words[5] - case_time_base);
+    key = burst_key(track, start);
+    if (!truth_load.exists(key)) begin
+      reads_off_burst++;
+      return;
+    end
+    predicted = carried_freq({state_words[1][27:0], state_words[0]}, state_words[2][23:0],
+                             state_words[4], state_words[5]);
+    error_words = predicted[59:28] - truth_carrier[key];
+    error_hz = real'($signed(error_words)) * FREQ_WORD_HZ;
+    predictions_checked++;
+    truth_checked[key][0] = 1'b1;
+    say($sformatf("track %0d burst at sample %0d: predicted %015h, %0.2f Hz from the carrier",
+                  track, start, predicted, error_hz));
+    if (abs_real(error_hz) > abs_real(worst_error_hz)) begin
+      worst_error_hz = error_hz;
+      worst_burst = $sformatf("track %0d at sample %0d", track, start);
+    end
+    if (predicted != truth_load[key])
+      note_error($sformatf("track %0d burst at sample %0d: the state read predicts %015h, the model loads %015h",
+                           track, start, predicted, truth_load[key]));
+    if (abs_real(error_hz) > PREDICTION_LIMIT_HZ)
+      note_error($sformatf("track %0d burst at sample %0d: predicted frequency %0.2f Hz from the carrier, limit %0.0f Hz",
+                           track, start, error_hz, PREDICTION_LIMIT_HZ));
+  endtask
+
   // Judge what a finished frame shifted out against the command before it.
   task automatic check_return(bit [39:0] rx);
     bit [4:0] busy_allowed;
@@ -482,6 +587,14 @@ module elbe_trk_tb;
           (rx[4:0] & irq_enable_shadow) != 5'd0 && irq !== 1'b1)
         note_error($sformatf("IRQ_STATUS %02h with IRQ_ENABLE %02h but irq is %b",
                              rx[4:0], irq_enable_shadow, irq));
+      if (pend_read && exact_records && pend_addr == ADDR_PPS_TIME)
+        take_pps_time(rx[31:0]);
+      if (pend_read && predict_check && pend_addr >= ADDR_TRACK_W0 && pend_addr <= ADDR_TRACK_W5) begin
+        state_words[pend_addr - ADDR_TRACK_W0] = rx[31:0];
+        state_seen[pend_addr - ADDR_TRACK_W0] = 1'b1;
+        if (pend_addr == ADDR_TRACK_W5 && state_seen == 6'h3F)
+          check_prediction();
+      end
     end
     busy_allowed = (n_lanes > 0) ? 5'((1 << n_lanes) - 1) : 5'h1F;
     if (rx[38:37] !== 2'b00 || (rx[36:32] & ~busy_allowed) !== 5'd0)
@@ -630,9 +743,11 @@ module elbe_trk_tb;
       if (request_addr == ADDR_IRQ_ENABLE || request_addr == ADDR_IRQ_STATUS ||
           request_addr == ADDR_IRQ_THRESH)
         irq_changed = 1'b1;
-      if (request_addr == ADDR_TRACK_CMD && request_data[0])
+      if (request_addr == ADDR_TRACK_CMD && request_data[0]) begin
         for (int i = 0; i < 6; i++)
           shadow[ADDR_TRACK_W0 + 7'(i)] = 32'hDEAD_0000 + 32'(i);
+        state_seen = '0;
+      end
     end
     if (status_settle > $realtime + 1.0e5 || write)
       status_settle = $realtime + 40 * clk_period;
@@ -691,6 +806,7 @@ module elbe_trk_tb;
     stream_kind = STREAM_ZERO;
     activity_tracks = {};
     reset_count++;
+    pps_started = 0;
     pps = 1'b0;
     status_settle = $realtime + 20.0;
   endtask
@@ -903,14 +1019,27 @@ module elbe_trk_tb;
   longint    truth_start_error[int];
   bit [31:0] truth_end[int];
 
+  // Word 2 of an expected record as the chip's own 1PPS stamp gives it
+  function automatic bit [31:0] expected_w2(int index);
+    int count;
+    count = int'(expected[index].w3[15:0]);
+    if (!exact_records || !expected[index].w3[18] || !pps_offset.exists(count))
+      return expected[index].w2;
+    return expected[index].w2 - 32'(pps_offset[count]);
+  endfunction
+
   task automatic match_record(bit [31:0] w3, bit [31:0] w2, bit [31:0] w1, bit [31:0] w0);
     int track;
     int lane;
     int found;
     int nearest;
     int nearest_distance;
+    string key;
     track = int'(w3[31:24]);
     lane = int'(w3[23:21]);
+    if (exact_records && w3[18] && !pps_offset.exists(int'(w3[15:0])))
+      note_error($sformatf("record of track %0d carries 1PPS count %0d, whose PPS_TIME was never read",
+                           track, w3[15:0]));
     records_read++;
     if (!first_freq.exists(track)) begin
       first_freq[track] = w1;
@@ -930,7 +1059,7 @@ module elbe_trk_tb;
       int distance;
       if (expected[i].seen || expected[i].track != track)
         continue;
-      distance = abs_int(int'(w2 - expected[i].w2));
+      distance = abs_int(int'(w2 - expected_w2(i)));
       if (distance < nearest_distance) begin
         nearest = i;
         nearest_distance = distance;
@@ -948,6 +1077,13 @@ module elbe_trk_tb;
       if (expected[found].lane >= 0 && lane != expected[found].lane)
         note_error($sformatf("record of track %0d from lane %0d, expected lane %0d",
                              track, lane, expected[found].lane));
+      key = burst_key(track, expected[found].start);
+      if (predict_check && truth_peak.exists(key)) begin
+        truth_checked[key][1] = 1'b1;
+        if (!w3[20] || int'(w0[15:0]) != truth_peak[key])
+          note_error($sformatf("track %0d burst at sample %0d: sync_ok %0d and peak index %0d, the sync word lies at %0d",
+                               track, expected[found].start, w3[20], w0[15:0], truth_peak[key]));
+      end
       return;
     end
     record_errors++;
@@ -955,6 +1091,7 @@ module elbe_trk_tb;
     if (nearest >= 0) begin
       record_t e;
       e = expected[nearest];
+      e.w2 = expected_w2(nearest);
       $display("[%0d ns]   nearest expected (start %0d): %s", $time, e.start,
                record_text(e.w3, e.w2, e.w1, e.w0));
       if (((w3 ^ e.w3) & 32'hFF1F_FFFF) != 0)
@@ -1113,11 +1250,17 @@ module elbe_trk_tb;
     int        track;
     int        start;
     int        burst_len_at;
+    int        position;
     action_t   action;
     record_t   record;
 
     actions = {};
     case_samples = {};
+    segment_start = {};
+    segment_first = {};
+    segment_length = {};
+    segment_cursor = 0;
+    case_time_base = '0;
     expected = {};
     case_keys = {};
     case_values = {};
@@ -1140,22 +1283,39 @@ module elbe_trk_tb;
         case_samples_n = value.atoi();
       if (key == "expected_concurrent")
         case_concurrent = value.atoi();
+      if (key == "time_base")
+        case_time_base = 32'(value.atohex());
     end
     $fclose(fd);
 
-    // Read samples.hex
+    // Read samples.hex, where a line @N moves to sample N
+    position = 0;
     open_file(case_path(name, "samples.hex"), fd);
     while ($fgets(line, fd) != 0) begin
       if (skip_line(line))
         continue;
+      if (line[0] == "@") begin
+        if ($sscanf(line, "@%h", a) != 1 || a > 32'h7FFF_FFFF || int'(a) < position)
+          fail($sformatf("%s: bad sample position after line %0d: %s", name, case_samples.size(), line));
+        position = int'(a);
+        continue;
+      end
       if ($sscanf(line, "%h", a) != 1 || a > 32'h1FFF)
         fail($sformatf("%s: bad sample line %0d: %s", name, case_samples.size(), line));
+      if (segment_start.size() == 0 || segment_start[$] + segment_length[$] != position) begin
+        segment_start.push_back(position);
+        segment_first.push_back(case_samples.size());
+        segment_length.push_back(0);
+      end
+      segment_length[segment_length.size() - 1]++;
       case_samples.push_back(a[15:0]);
+      position++;
     end
     $fclose(fd);
-    if (case_samples_n != case_samples.size())
+    if (case_samples_n != position)
       fail($sformatf("%s: case.txt gives %0d samples, samples.hex holds %0d", name,
-                     case_samples_n, case_samples.size()));
+                     case_samples_n, position));
+    case_span = position;
 
     // Read host.txt
     open_file(case_path(name, "host.txt"), fd);
@@ -1209,7 +1369,7 @@ module elbe_trk_tb;
       record.w2 = w2;
       record.w1 = w1;
       record.w0 = w0;
-      record.w2_tolerance = 8;
+      record.w2_tolerance = exact_records ? 0 : 8;
       record.lane = -1;
       record.seen = 1'b0;
 
@@ -1223,6 +1383,9 @@ module elbe_trk_tb;
       expected.push_back(record);
     end
     $fclose(fd);
+    if (segment_start.size() > 1)
+      say($sformatf("case %s: %0d samples in %0d segments over %0d samples (%0.1f ms)", name,
+                    case_samples.size(), segment_start.size(), position, 12.5e-6 * real'(position)));
     say($sformatf("case %s: %0d samples, %0d host actions, %0d expected records, made for %0d lanes",
                   name, case_samples.size(), actions.size(), expected.size(), case_n_lanes));
   endtask
@@ -1257,6 +1420,17 @@ module elbe_trk_tb;
     records_matched = 0;
     record_errors = 0;
     first_freq.delete();
+    pps_model_time.delete();
+    pps_offset.delete();
+    if (exact_records) begin
+      int count;
+      count = 0;
+      foreach (actions[i])
+        if (actions[i].kind == ACT_PPS) begin
+          count++;
+          pps_model_time[count] = 32'(actions[i].time_index + shift) + case_time_base;
+        end
+    end
     stream_shift = shift;
     stream_kind = STREAM_CASE;
     fork
@@ -1320,7 +1494,6 @@ module elbe_trk_tb;
   // Power-on reset and identification
   // Drive rst_n low and spi_cs_n high after time 0 so that asynchronous resets see an edge.
   task automatic start_chip();
-    bit [31:0] id;
     #1.0;
     rst_n = 1'b0;
     spi_cs_n = 1'b1;
@@ -1328,6 +1501,11 @@ module elbe_trk_tb;
     #(150.0 + 10.0 * (rand32() % 100) / 100.0);
     release_reset();
     monitor_on = 1'b1;
+    identify_chip();
+  endtask
+
+  task automatic identify_chip();
+    bit [31:0] id;
     reg_read(ADDR_ID, id);
     if (id[31:8] !== ID_UPPER[31:8])
       fail($sformatf("ID reads %08h, expected 455401xx", id));
@@ -1442,6 +1620,13 @@ module elbe_trk_tb;
   task automatic watchdog();
     real limit_ns;
     limit_ns = (test_name == "workload" || test_name == "fifo_full") ? 60.0e6 : 20.0e6;
+
+    // Size the long case's watchdog from its span once it is loaded
+    if (test_name == "gaps") begin
+      wait (case_span > 0);
+      limit_ns = 1.1 * 12.5 * real'(case_span) + 20.0e6;
+      say($sformatf("watchdog at %0.1f ms", limit_ns * 1.0e-6));
+    end
     #(limit_ns);
     fail($sformatf("watchdog: test=%s still running after %0.0f us", test_name, limit_ns / 1000.0));
   endtask
@@ -1509,6 +1694,141 @@ module elbe_trk_tb;
     foreach (truth_end[track])
       if (!first_freq.exists(track))
         note_error($sformatf("pull_in: no record of track %0d to check its first burst", track));
+  endtask
+
+  // Read the load frequency, true carrier and sync word position of every burst of a case
+  task automatic load_burst_truth(string name);
+    int        fd;
+    string     line;
+    int        track;
+    int        start;
+    bit [59:0] loaded;
+    bit [31:0] carrier;
+    int        peak;
+
+    truth_load.delete();
+    truth_carrier.delete();
+    truth_peak.delete();
+    truth_checked.delete();
+    open_file(case_path(name, "truth.txt"), fd);
+    while ($fgets(line, fd) != 0) begin
+      if (skip_line(line))
+        continue;
+      if ($sscanf(line, "%d %d %h %h %d", track, start, loaded, carrier, peak) != 5)
+        fail($sformatf("%s: bad line in truth.txt: %s", name, line));
+      truth_load[burst_key(track, start)] = loaded;
+      truth_carrier[burst_key(track, start)] = carrier;
+      truth_peak[burst_key(track, start)] = peak;
+      truth_checked[burst_key(track, start)] = 2'b00;
+    end
+    $fclose(fd);
+    if (truth_load.size() == 0)
+      fail($sformatf("%s: truth.txt lists no burst", name));
+    say($sformatf("case %s: truth of %0d bursts", name, truth_load.size()));
+  endtask
+
+  // Play a case with exact records and the prediction of every burst checked
+  task automatic play_checked_case(string name);
+    int unchecked;
+    realtime begin_time;
+    exact_records = 1'b1;
+    predict_check = 1'b1;
+    predictions_checked = 0;
+    reads_off_burst = 0;
+    worst_error_hz = 0.0;
+    load_burst_truth(name);
+    begin_time = $realtime;
+    play_case(name, 0, 1'b0);
+    unchecked = 0;
+    foreach (truth_checked[key])
+      if (truth_checked[key] != 2'b11) begin
+        unchecked++;
+        $display("[%0d ns] burst %s: %s", $time, key,
+                 truth_checked[key][0] ? "no record" : "no state read before it");
+      end
+    if (unchecked > 0)
+      note_error($sformatf("%s: %0d of %0d bursts were not checked", name, unchecked, truth_checked.size()));
+    say($sformatf("%s: %0d records compared exactly, %0d predictions checked, largest %0.2f Hz at %s, %0d state reads named no burst",
+                  name, records_matched, predictions_checked, worst_error_hz, worst_burst, reads_off_burst));
+    $display("FIGURE records_compared %0d", records_matched);
+    $display("FIGURE predictions_checked %0d", predictions_checked);
+    $display("FIGURE largest_prediction_error_hz %0.2f", worst_error_hz);
+    $display("FIGURE simulated_ms %0.3f", ($realtime - begin_time) * 1.0e-6);
+  endtask
+
+  task automatic run_gaps();
+    start_chip();
+    play_checked_case("gaps");
+  endtask
+
+  // The wrap case starts its sample time near 2^32, which no run from reset can reach. With
+  // ELBE_TRK_TIME_PRESET defined, and only then, the bench presets the chip's sample time
+  // counter and the broadcast time after the chip reset, while samp_clk is stopped and no
+  // sample has arrived. This is the one place where the bench looks inside the chip, and a
+  // build without the hierarchy named here fails to compile.
+  bit [31:0] preset_base = '0;
+
+  task automatic start_chip_at(bit [31:0] base);
+    bit [31:0] now;
+`ifdef ELBE_TRK_TIME_PRESET
+    samp_hold = 1'b1;
+    #1.0;
+    rst_n = 1'b0;
+    spi_cs_n = 1'b1;
+    reset_bookkeeping();
+    wait (samp_stopped);
+    #(150.0);
+    release_reset();
+    repeat (8)
+      @(posedge clk);
+    if (dut.u_timebase.now !== 32'd0 || dut.u_sample_fifo.sample_time !== 16'd0)
+      fail($sformatf("sample time is %08h and broadcast time %04h before the preset, expected 0",
+                     dut.u_timebase.now, dut.u_sample_fifo.sample_time));
+    preset_base = base;
+    force dut.u_timebase.now = preset_base;
+    force dut.u_sample_fifo.sample_time = preset_base[15:0];
+    @(posedge clk);
+    #1.0;
+    release dut.u_timebase.now;
+    release dut.u_sample_fifo.sample_time;
+    @(posedge clk);
+    #1.0;
+    if (dut.u_timebase.now !== base || dut.u_sample_fifo.sample_time !== base[15:0])
+      fail($sformatf("the preset sample time did not hold: %08h and %04h, expected %08h",
+                     dut.u_timebase.now, dut.u_sample_fifo.sample_time, base));
+    say($sformatf("sample time preset to %08h before the first sample", base));
+    samp_hold = 1'b0;
+    monitor_on = 1'b1;
+    identify_chip();
+    reg_read(ADDR_TIME, now);
+    if (now - base > 32'd2000)
+      fail($sformatf("TIME reads %08h after the preset to %08h", now, base));
+`else
+    fail("the sample time preset needs the bench built with ELBE_TRK_TIME_PRESET defined");
+`endif
+  endtask
+
+  // Take the time base of a case from its case.txt
+  task automatic read_time_base(string name, output bit [31:0] base);
+    int    fd;
+    string line;
+    string key;
+    string value;
+    base = '0;
+    open_file(case_path(name, "case.txt"), fd);
+    while ($fgets(line, fd) != 0)
+      if (!skip_line(line) && $sscanf(line, "%s %s", key, value) == 2 && key == "time_base")
+        base = 32'(value.atohex());
+    $fclose(fd);
+    if (base == '0)
+      fail($sformatf("%s: case.txt gives no time_base", name));
+  endtask
+
+  task automatic run_wrap();
+    bit [31:0] base;
+    read_time_base("wrap", base);
+    start_chip_at(base);
+    play_checked_case("wrap");
   endtask
 
   // Tracks for the bench's own bursts
@@ -2670,7 +2990,7 @@ module elbe_trk_tb;
     join_none
     if (!(test_name inside {"workload", "basic", "contention", "fifo_full", "reassign", "reset_chip",
                             "reset_spi", "reset_sample", "reset_min", "load_bound", "in_flight",
-                            "overflow", "pull_in"}))
+                            "overflow", "pull_in", "gaps", "wrap"}))
       fail($sformatf("unknown test '%s'", test_name));
     run_go = 1'b1;
     wait (run_done);
@@ -2759,6 +3079,22 @@ module elbe_trk_tb;
     wait (run_go);
     if (test_name == "pull_in") begin
       run_pull_in();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "gaps") begin
+      run_gaps();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "wrap") begin
+      run_wrap();
       run_done = 1'b1;
     end
   end
