@@ -41,6 +41,13 @@ define simulate
 	$(POPPY) sim -nospecify --threads $(THREADS) $(2) --top $(1) $(3) 2>&1 | tee $(4)
 endef
 
+# Long bench run with one instance in two states and without delays, the bench in four:
+# $(call simulate_two_state,TOP,SOURCES,PLUSARGS,LOG,INSTANCE)
+define simulate_two_state
+	$(POPPY) sim -nospecify --threads $(THREADS) --two-state=0 --two-state-scope $(5) \
+	  --two-state-fast --two-state-untimed $(2) --top $(1) $(3) 2>&1 | tee $(4)
+endef
+
 # Place and route scripts run in the router's own Tcl shell
 PNR_RUN = $(LAYPNR) -no_init -exit
 
