@@ -229,7 +229,7 @@ track commands and the number formats.
        Fault ``scan_reads_in_flight``, caught by ``+test=in_flight`` and by
        the busy lanes of ``+test=workload`` and ``+test=fifo_full``, in the
        chip's sign-off configuration. The check at evaluation alone cannot
-       be removed visibly while the read check is in place (Chip testbench,
+       be removed visibly while the read check is in place (Elbe-TRK testbenches,
        section Review findings).
    * - 3
      - A reassigned track kept the points count and history of its former
@@ -433,3 +433,45 @@ from a failing run of the reset tests from random start states.
        Seed 16 of ``+test=reset_sample`` fails on the RTL without the fix
        (``tools/reset_seeds.sh`` takes that RTL's folder as its argument).
 
+
+Release 2.0 at the limits of the time fields
+--------------------------------------------
+
+The unit testbenches of the predictor and the scheduler compare release
+2.0's RTL with the reference model at every step, over the model's LEO
+passes and at the limits of the history, interval and sample time fields
+(Elbe-TRK testbenches, sections Predictor unit testbench and Scheduler
+unit testbench). Finding 26 comes from a failing case of the scheduler's bench.
+The RTL is not changed in release 2.0, so the finding stands as an erratum
+(Elbe-TRK release notes, release 2.0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 7 30 30
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 26
+     - A late evaluation that comes while another track's late write is
+       still requested is dropped: ``start_late`` in ``trk_scheduler.sv``
+       (line 241) requires ``!late_write_request``. Two late tracks of
+       adjacent indices read in consecutive cycles lose the second one's
+       miss and its advance of ``next``, and with the late write held off
+       by a write-back or a commit, tracks 2 and 3 indices on are lost too.
+       The track is counted one scan (256 cycles, 154 samples) later, or N
+       scans later behind a neighbour that is N intervals late. One burst
+       is then missed that the specification starts when its lead at the
+       first visit lies from 218 to 63 + 154 (N + 1) samples, which needs a
+       track state written with ``next`` already past.
+     - minor
+     - None in release 2.0 (erratum). Removing the guard is no fix: the
+       second late outcome then replaces a late write that is still held
+       off. A fix must queue both late writes. Until then the host keeps
+       valid tracks that can fall late in one scan 4 or more indices apart
+       and never writes a track state whose ``next`` has passed.
+     - ``make unit-scheduler``, which fails with 51 mismatches at the late
+       cases, and ``make unit-scheduler-known``, which holds those failures
+       to the listed steps (``tests/unit_known_misses/scheduler.txt``).

@@ -126,12 +126,50 @@ What stays open
   an earlier placement. The derates take about 0.30 ns of it on about 2.9 ns
   of insertion, and branches of a single register set both ends
   (runs/clock_tree.rst). It is the one row of ``signoff/pending``.
-* The mutant of bit 11 of a history time offset survives, because no case
-  of the locked testbench has bursts of one track 0.21 s apart.
+* The mutant of bit 11 of a history time offset survives the sign-off's
+  mutant check, because none of the twelve sign-off runs has bursts of one
+  track 0.21 s apart. The project's own predictor unit testbench and the
+  ``gaps`` run, added after the release, catch its change (Elbe-TRK
+  testbenches, section Surviving mutants of the gated RTL).
+* The scheduler drops a late outcome behind another track's late write
+  (erratum of release 2.0 below).
 * The reset tests from random start states caught a missing reset term in
   1 of 16 runs only (design review, finding 16).
 * The open items of release 1.1 below that 2.0 does not name as closed stay
   open.
+
+Erratum of release 2.0: late outcome behind a late write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scheduler unit testbench, added after the release, found that a late
+evaluation is dropped while the late write of another track is still
+requested (design review, finding 26). The specification (section Scheduler)
+counts every late visit as a miss and advances ``next``. In release 2.0 the
+track read in the cycle after a late track, which is the next index when
+that one is valid, is neither counted nor advanced. When the late write is
+held off by a burst's write-back or a slot start, tracks 2 and 3 indices on
+can be dropped as well. The bench measured 51 mismatches, all at its late
+cases, over 55,705 evaluations and 9,684 host reads (runs/unit_benches.rst).
+Releases 1.0 and 1.1 have the same guard and the same table grants. The
+bench was not run on their RTL, whose units lack the ``scan_en`` port.
+
+Effect on your host. The dropped track is found late again at the next
+scan, one scan period (256 core cycles, 154 samples) later, and is then
+counted and advanced with the same ``next`` that the specification gives.
+Behind a neighbour that is N intervals late it waits N scans. Until then
+MISSED lacks its count and a read of the track shows ``next`` not advanced.
+IRQ_STATUS[1] is set in the same scan by the neighbour's miss. A burst is
+lost only when the track's next burst lies from 218 to 63 + 154 (N + 1)
+samples ahead at the first visit, and then the specification starts it and
+the chip counts it as missed. A track that falls late by itself, because
+every lane was busy or the scheduler was disabled, lies far outside that
+window, so the loss needs a track state written with ``next`` already past.
+
+Workaround. Never write a track state whose ``next`` has passed. To lose no
+count at all, keep valid tracks that can fall late in the same scan at least
+4 indices apart, counted across the wrap from 255 to 0, which leaves 64 such
+tracks. The bench showed tracks 4 indices apart counted with the late write
+held 0 to 3 cycles.
 
 Erratum for releases 1.0 and 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
