@@ -91,9 +91,10 @@ Sign-off state
 --------------
 
 The lane and the chip of release 2.0 pass the sign-off command's release
-bars. The pending list holds one row of the project's own, the core clock
-skew, which misses its 0.45 ns budget after three attempts at the tree
-(runs/clock_tree.rst).
+bars. The pending list holds two rows of the project's own. The core clock
+skew misses its 0.45 ns budget after three attempts at the tree
+(runs/clock_tree.rst), and the scheduler's dropped late outcome, found after
+the release, is an erratum of release 2.0.
 
 ============================  ======================================  ================================  ==============================
 figure                        release 2.0                             release 1.1                       run (release 2.0)
@@ -441,12 +442,21 @@ Each of these is written down where it is measured.
 * Write ``FLL_CFG`` only while no lane is loaded: the RTL reads it at every
   dump, the reference model at a lane's load (Elbe-TRK specification,
   section Frequency-locked loop).
-* The spare cells take 1.29% of the top's logic against the planned 1%,
-  four groups are spread over 50 to 138 um, and the lane has none.
-* The core clock tree is release 1.0's, with 0.655 ns of skew across the
-  levels; the trial of a new tree is in runs/clock_skew.rst.
+* The spare cells take 1.32% of the top's logic against the planned 1%,
+  two of the 47 groups lie more than 50 um from their tie cell, and the
+  lane has none.
+* The core clock skew across the levels is 0.639 ns against 0.45 ns after
+  three attempts at the tree (runs/clock_tree.rst).
 * A lane is taken 1,024 samples before its burst.
-* A saturated history offset is reached by the model's tests alone.
+* A saturated history offset, intervals of seconds and the sample time's
+  wrap are reached by the project's own predictor and scheduler unit
+  testbenches and by the ``gaps`` and ``wrap`` chip runs, not by the twelve
+  sign-off runs (Elbe-TRK testbenches).
+* The scheduler drops a late outcome read right behind another track's late
+  write, so that track is counted one scan late, and a burst can be lost
+  after the host writes a track state whose ``next`` has passed. Never write
+  such a state, and keep valid tracks that can fall late together 4 or more
+  indices apart (Elbe-TRK release notes, erratum of release 2.0).
 * Mutants that no test at the pins can show are explained in
   tb/README.rst.
 * The sign-off's RTL check rests 206 of its 14,993 compare points (the

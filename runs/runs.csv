@@ -55,3 +55,7 @@ r20_final_flat,flat timing all levels (release 2.0 final layout),0.276,0,0.095,,
 r20_release_lane,release 2.0 make signoff in one command: lane (clean clone 42b7edc),1.028,0,0.050,,0,184546,9169
 r20_release_top,release 2.0 make signoff in one command: chip (clean clone 42b7edc); 24.31 mW; skew 0.639 ns,0.278,0,0.095,,0,585135,
 r20_release_flat,flat timing all levels (release 2.0 make signoff in one command),0.276,0,0.095,,,,
+unit_predictor,predictor unit testbench: 10099 loads and 10099 write-backs equal to the model (runs/unit_benches.rst),,,,,,,
+unit_scheduler,scheduler unit testbench: 51 mismatches at the late cases over 55705 evaluations (erratum of release 2.0),,,,,,,
+wrap_run,chip across the sample time wrap: 11 records equal to the model,,,,,,,
+gaps_run,chip over 2525 ms from reset with gaps of 0.3 s and 1.8 s: 26 records equal; loads within 39.99 Hz,,,,,,,
