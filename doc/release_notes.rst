@@ -138,6 +138,21 @@ What stays open
 * The open items of release 1.1 below that 2.0 does not name as closed stay
   open.
 
+Tests added after the release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After release 2.0 the project added unit testbenches of the predictor and
+the scheduler, which compare them with the reference model at every step,
+and two chip runs: ``gaps``, 2.5 s of sample time from reset with gaps of
+0.3 s and 1.8 s, and ``wrap``, across the 2^32 wrap of the sample time with
+the counter preset after reset. The RTL and the layout are release 2.0's.
+The predictor matched the model in 10,099 loads and write-backs, both chip
+runs matched it in every record and loaded every burst within 64 Hz of its
+carrier, and the scheduler departs from it in the erratum below
+(runs/unit_benches.rst). These runs are in ``make ci`` and ``make checks``.
+``make signoff`` was not run again in full with them, and the release run
+of runs/release_2p0.rst did not include them.
+
 Erratum of release 2.0: late outcome behind a late write
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

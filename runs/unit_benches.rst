@@ -34,7 +34,7 @@ run                                result                                       
 The second ``make gaps-run`` and the timed runs of ``make wrap-faults``,
 ``make unit-predictor`` and ``make unit-scheduler-known`` were made in the
 working build after the benches were joined, the gaps run with CI running
-beside it. CI on that commit, with an empty home folder and the lock beside
+beside it. CI on commit ``d32eaaf``, with an empty home folder and the lock beside
 the clone, passed 17 of 17 steps in 17 min 41 s. The others were made in
 each bench's own build. The twelve sign-off runs gave the same logs before
 and after the testbench changes for the long runs, in the simulator
