@@ -867,11 +867,16 @@ GAPS_NOISE = 1.0
 GAPS_LIMIT_HZ = 64.0
 
 
-def gaps(n_lanes, seed):
+def long_case(name, n_lanes, seed):
     registers = dsp_registers(6144, 5120, decim=0, dump=4, sync_thresh=900, fll=PULL_IN_FLL,
                               irq_thresh=0, irq_enable=0)
-    case = Case("gaps", n_lanes, seed, registers)
+    case = Case(name, n_lanes, seed, registers)
     case.sparse = True
+    return case
+
+
+def gaps(n_lanes, seed):
+    case = long_case("gaps", n_lanes, seed)
     case.noise = GAPS_NOISE
     burst = case.cfg.burst_len
     interval = GAPS_INTERVAL
@@ -983,10 +988,7 @@ WRAP_AT = 150_000
 
 
 def wrap(n_lanes, seed):
-    registers = dsp_registers(6144, 5120, decim=0, dump=4, sync_thresh=900, fll=PULL_IN_FLL,
-                              irq_thresh=0, irq_enable=0)
-    case = Case("wrap", n_lanes, seed, registers)
-    case.sparse = True
+    case = long_case("wrap", n_lanes, seed)
     case.time_base = (1 << 32) - WRAP_AT
     burst = case.cfg.burst_len
     settled = burst + LANE_FREE_MAX + 100
