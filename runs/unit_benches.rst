@@ -105,7 +105,8 @@ the 0.3 s gap the load was 12.5 Hz off and after the 1.8 s gap -15.3 Hz.
 The four-state run took 3,539 s, just within the hour, while other
 simulations shared the machine. ``make gaps-run`` therefore runs the chip in
 the simulator's two-state mode, which gave the same log line for line in
-341 s. The simulator's compiled mode and a Verilator build ran the idle chip
+341 s. In two states the chip's registers and SRAM words start at 0, not
+unknown, which the four-state run does not assume. The simulator's compiled mode and a Verilator build ran the idle chip
 at 0.55 and 0.60 ms of sample time a second, below the four-state event
 mode's 0.61 ms/s, so neither was used.
 
