@@ -149,9 +149,10 @@ the counter preset after reset. The RTL and the layout are release 2.0's.
 The predictor matched the model in 10,099 loads and write-backs, both chip
 runs matched it in every record and loaded every burst within 64 Hz of its
 carrier, and the scheduler departs from it in the erratum below
-(runs/unit_benches.rst). These runs are in ``make ci`` and ``make checks``.
-``make signoff`` was not run again in full with them, and the release run
-of runs/release_2p0.rst did not include them.
+(runs/unit_benches.rst). These runs are in ``make ci`` and ``make checks``,
+and ``make checks`` passed 10 of 10 steps with ``gaps`` on the release
+layout. ``make signoff`` was not run again in full with them, and the
+release run of runs/release_2p0.rst did not include them.
 
 Erratum of release 2.0: late outcome behind a late write
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -41,6 +41,13 @@ and after the testbench changes for the long runs, in the simulator
 (``make bench``, 12 passes in 63 s) and in the sign-off's own bench check
 (``signoff run signoff/elbe_trk.toml --only lock,design,bench``, 3 passed).
 
+``make checks THREADS=8`` then ran in the working build of release 2.0's
+final layout with ``gaps-run`` as its first step and passed 10 of 10 steps
+(``gaps-run``, 192 reset runs over 48 seeds, scan flush, flat timing, the
+interface table, the clock report with 0.639 ns of core clock skew at the
+slow corner as at release, utilization 56.8%, current density and IR drop).
+``make signoff`` was not run again in full.
+
 The scheduler's late outcome
 ----------------------------
 
