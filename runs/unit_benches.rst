@@ -136,6 +136,11 @@ patch (``tests/unit_faults/``)        run                  first check that fail
 ``scheduler_*`` (five patches)        unit-scheduler       see Elbe-TRK testbenches, Scheduler unit testbench
 ====================================  ===================  =====================================================
 
+``make wrap-run`` passed on copies with the two predictor patches, because
+no burst of one track in ``wrap`` lies 0.21 s after the one before it and no
+history entry saturates. The scheduler unit testbench holds no predictor.
+Both are seen failing on their own patches instead.
+
 With the saturation cut removed, the 64 Hz check cannot fail in ``gaps``,
 because the rate is only about 7% steep and the next burst comes 50 ms
 later. The state reads catch it.
