@@ -35,7 +35,8 @@ The second ``make gaps-run`` and the timed runs of ``make wrap-faults``,
 ``make unit-predictor`` and ``make unit-scheduler-known`` were made in the
 working build after the benches were joined, the gaps run with CI running
 beside it. CI on commit ``d32eaaf``, with an empty home folder and the lock beside
-the clone, passed 17 of 17 steps in 17 min 41 s. The others were made in
+the clone, passed 17 of 17 steps in 17 min 41 s, and on commit ``4740bcd`` in
+18 min 18 s. The others were made in
 each bench's own build. The twelve sign-off runs gave the same logs before
 and after the testbench changes for the long runs, in the simulator
 (``make bench``, 12 passes in 63 s) and in the sign-off's own bench check
