@@ -82,7 +82,13 @@ module trk_scheduler #(
   logic                 start_slot;
   logic                 start_late;
   logic                 commit_clk;
-  logic                 late_write_clk;
+  logic [1:0]           late_write_pointer;
+  logic [1:0]           late_read_pointer;
+  logic [2:0]           late_count;
+  logic [3:0]           late_entry_load;
+  logic [3:0]           late_entry_clk;
+  logic [3:0][7:0]      late_entry_track;
+  logic [3:0][63:0]     late_entry_data;
   logic [N_LANES-1:0]   slot_owner_load;
   logic [N_LANES-1:0]   slot_owner_clk;
   logic [N_LANES-1:0]   slot_running;
@@ -238,7 +244,7 @@ module trk_scheduler #(
   end
 
   assign start_slot = eval_eligible && eval_due && cfg_sched_en && !sample_reset && lane_found;
-  assign start_late = eval_eligible && eval_late && !late_write_request;
+  assign start_late = eval_eligible && eval_late;
 
   // Commit a slot start
   always_ff @(posedge clk or negedge rst_core_n) begin
@@ -277,32 +283,58 @@ module trk_scheduler #(
     end
   end
 
-  // Hold the late write until the table takes it
+  // Queue late writes until the table takes them
+  //
+  // A late write holds off scan reads, but up to three reads issued before it
+  // are still on their way to evaluation, and each of them can be late too.
+  // Four entries keep every outcome until the table writes it.
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      late_write_request <= 1'b0;
-    end else if (start_late) begin
-      late_write_request <= 1'b1;
-    end else if (late_write_grant) begin
-      late_write_request <= 1'b0;
+      late_write_pointer <= '0;
+      late_read_pointer <= '0;
+      late_count <= '0;
+    end else begin
+      if (start_late) begin
+        late_write_pointer <= late_write_pointer + 2'd1;
+      end
+      if (late_write_grant) begin
+        late_read_pointer <= late_read_pointer + 2'd1;
+      end
+      late_count <= late_count + 3'(start_late) - 3'(late_write_grant);
     end
   end
 
-  // Capture the late track and data
-  trk_clock_gate u_late_write_gate (
-    .clk         (clk),
-    .enable      (start_late || !rst_core_n),
-    .test_enable (scan_en),
-    .gated_clk   (late_write_clk)
-  );
+  assign late_write_request = late_count != 3'd0;
+  assign late_write_track = late_entry_track[late_read_pointer];
+  assign late_write_data = late_entry_data[late_read_pointer];
 
-  always_ff @(posedge late_write_clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      late_write_track <= '0;
-      late_write_data <= '0;
-    end else begin
-      late_write_track <= eval_track;
-      late_write_data <= eval_late_data;
+  // Check that the queue never overflows
+  always @(posedge clk) begin
+    if (rst_core_n && start_late) begin
+      late_queue_room: assert (late_count != 3'd4 || late_write_grant)
+        else $error("late write of track %0d with the late write queue full", eval_track);
+    end
+  end
+
+  // Capture each late track and data in its entry
+  for (genvar entry = 0; entry < 4; entry++) begin : gen_late_entry
+    assign late_entry_load[entry] = start_late && late_write_pointer == 2'(entry);
+
+    trk_clock_gate u_late_entry_gate (
+      .clk         (clk),
+      .enable      (late_entry_load[entry] || !rst_core_n),
+      .test_enable (scan_en),
+      .gated_clk   (late_entry_clk[entry])
+    );
+
+    always_ff @(posedge late_entry_clk[entry] or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        late_entry_track[entry] <= '0;
+        late_entry_data[entry] <= '0;
+      end else begin
+        late_entry_track[entry] <= eval_track;
+        late_entry_data[entry] <= eval_late_data;
+      end
     end
   end
 
