@@ -175,8 +175,14 @@ module elbe_trk #(
     .clk_out        (spi_clock)
   );
 
-  // Synchronize the core reset
-  trk_reset_sync u_reset_core (
+  // Synchronize both edges of the core reset
+  //
+  // The core registers that drive the track-state and history SRAMs then
+  // clear only after a clock edge, and a chip reset cannot meet an SRAM
+  // write inside its setup and hold window. The clock must run in the reset.
+  trk_reset_sync #(
+    .SYNC_ASSERT (1'b1)
+  ) u_reset_core (
     .clk        (clk_core),
     .rst_n      (rst_n_core),
     .scan_mode  (scan_mode_core),
