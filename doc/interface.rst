@@ -95,21 +95,22 @@ The register is read or written when the core takes the frame, at most 8 core
 cycles after the 40th rising edge. The value of a read is returned during the
 next frame. MISO is launched on each rising edge and the host samples it on
 the next rising edge: the host's first sampled bit is 0, the next 7 are
-``STATUS[6:0]`` of the time the read was taken, and the last 32 are the read
-data (0 after a write).
+``STATUS[6:0]`` of the time the frame was taken, and the last 32 are the read
+data (0 after a write). Both fields are sent MSB first, as MOSI.
 
-=========================================  ===============
-timing                                     limit
-=========================================  ===============
-SCLK period                                50 ns or more
-MOSI and ``spi_cs_n`` setup to SCLK rise    board: 20 ns
-``spi_cs_n`` rise after the 40th edge       20 ns or more
-``spi_cs_n`` high between frames            400 ns or more
-=========================================  ===============
+==============================================  ===================
+timing                                          limit
+==============================================  ===================
+SCLK period                                     50 ns or more
+MOSI and ``spi_cs_n`` change after SCLK rise    20 ns max, 0 ns min
+``spi_cs_n`` rise after the 40th edge           20 ns or more
+``spi_cs_n`` high between frames                400 ns or more
+==============================================  ===================
 
-A frame shorter than 40 edges is discarded when ``spi_cs_n`` rises. While the
-chip reset is asserted no frame is taken, and the first frame after it must
-keep the host rules in section Resets.
+A frame shorter than 40 edges is discarded when ``spi_cs_n`` rises, and the
+response that was waiting for it is kept for the next full frame. While the
+chip reset is asserted no frame is taken. The first frame after it must keep
+the host rules in section Resets, and it shifts out 40 zeros.
 
 Registers
 ---------
