@@ -115,7 +115,8 @@ the host rules in section Resets, and it shifts out 40 zeros.
 Registers
 ---------
 
-Addresses are 7 bits. Unlisted addresses read 0 and ignore writes.
+Addresses are 7 bits. Unlisted addresses, and bits outside the listed fields,
+read 0 and ignore writes.
 
 =======  ============  =====  ==================================================================
 addr     name          acc    fields
@@ -159,11 +160,13 @@ Release 1.1 reads ESHIFT as a signed shift of the FLL's error, so values
 1.0 (Elbe-TRK specification, section Frequency-locked loop). FLL_CFG's
 fields, reset value, read-back and write mask are the same in both releases.
 
-Reset values are 0. The sample-path reset also clears both SAMPLE_ERR
-counters. IRQ_STATUS[2] is set when the overflow count rises. A new event wins
-over a write-1-to-clear in the same cycle, and a write that clears MISSED or
-MEAS_DROP keeps an event counted in that cycle. PPS_COUNT wraps at 2^16, and
-the other counters saturate at 0xFFFF. ``irq`` and ``status`` are registered.
+Reset values are 0, except for ID and IRQ_STATUS[0], which reads 1 because
+the FIFO count and IRQ_THRESH are both 0. The sample-path reset also clears
+both SAMPLE_ERR counters. IRQ_STATUS[2] is set when the overflow count rises.
+A new event wins over a write-1-to-clear in the same cycle, and a write that
+clears MISSED or MEAS_DROP keeps an event counted in that cycle. PPS_COUNT
+wraps at 2^16, and the other counters saturate at 0xFFFF. ``irq`` and
+``status`` are registered.
 
 When one TRACK_CMD write sets several bits, they act in the order clear valid,
 write state, set valid, read. A TRACK_CMD write while a command is pending is
