@@ -197,7 +197,8 @@ bits       field
 114        a 1PPS edge has been seen
 113:112    0
 111:96     1PPS count at the time the record is written
-95:64      burst start time minus the sample time of the last 1PPS edge, signed
+95:64      burst start time minus the sample time of the last 1PPS edge, signed.
+           Before the first edge PPS_TIME is 0, so this is the start time
 63:32      ``F_end[59:28]``
 31:30      0
 29:16      peak magnitude
@@ -241,6 +242,12 @@ host write to a track in flight         refused, IRQ_STATUS[4]
 valid bit cleared with track in flight  write-back cancelled, record marked cancelled; a clear
                                         that meets the write-back's table write waits for it,
                                         and that burst is written back as usual
+host command during the scan's visit    the host's state stands. A state write or valid clear between
+                                        the scan's read of the track and its evaluation drops that
+                                        visit's outcome (no slot start, missed count or late write).
+                                        Late writes already requested are written before the command
+                                        takes the port. A state write after a slot start is refused
+                                        because the track is in flight
 measurement FIFO full                   record dropped, MEAS_DROP counts
 measurement FIFO empty                  MEAS_POP returns bit 31 low
 FLL requests from several lanes         lowest lane first, one a cycle
