@@ -162,7 +162,9 @@ to the FLL with its mode (0 pilot, 1 data) and a first flag, which is set on
 the first pilot dump and on the first data dump. The host must set
 ``PILOT_LEN`` to a multiple of both ``M`` and ``4D``, and
 ``BURST_LEN - PILOT_LEN`` to a multiple of ``4D``, and ``DUMP`` to 4 or less;
-otherwise the result is undefined.
+otherwise the result is undefined. A burst with ``BURST_LEN`` = 0 takes no
+sample and ends at its start sample, with ``F_end = F0``, ``P_end = P0`` and
+a peak magnitude and index of 0.
 
 Frequency-locked loop
 ---------------------
@@ -402,7 +404,10 @@ whose burst started at ``start = next`` and ends at
    ``e1 = old e0 + (a0, b0)`` and ``e2 = old e1 + (a0, b0)``, each part
    saturated alike. ``h = min(points, 3)`` entries are kept, cut at the first
    entry with a saturated part (``h = 0`` if ``a0`` or ``b0`` saturates).
-   With ``points = 0``, ``h = 0``. Then ``points' = 1 + h``.
+   With ``points = 0``, ``h = 0``. Then ``points' = 1 + h``. ``F - F_end``
+   is taken at full precision, not modulo 2^60, so a track whose frequency
+   crosses the +-40 MHz wrap saturates ``a0``, keeps only its newest point
+   and keeps its rate.
 4. With ``n = points'`` and the points ``(t, f) = (0, 0)`` and ``(-b_i, a_i)``
    for the kept entries: ``St``, ``Sf``, ``Stt`` and ``Stf`` are their sums,
    ``num = n Stf - St Sf`` and ``den = n Stt - St^2``. If ``n >= 2`` and
@@ -416,8 +421,13 @@ whose burst started at ``start = next`` and ends at
 
 ``sync_ok`` uses SYNC_THRESH as it stands when the result is taken, and the
 burst length is the one the lane took at its load. History entries that are
-not kept are written as 0. The write-back takes about 90 core cycles from the
-result to the table write, and a lane slot stays busy until then.
+not kept are written as 0. A lone result is written to the table at most
+``90 + N_LANES`` core cycles (93 with three lanes) after its lane presents it.
+The write-back's own steps take 91 cycles, and a slot start's commit, which
+takes the table port first, can delay it by one cycle for each of the other
+``N_LANES - 1`` lanes. The record enters the measurement FIFO one cycle after
+the table write. Each result taken ahead of it adds at most ``90 + N_LANES``
+cycles. A lane slot stays busy until its table write.
 
 The fit's slope is in 2^6 frequency LSBs per 2^13 samples, hence the factor
 2^21 to the rate LSB. The model compares this fit with full-precision
