@@ -318,6 +318,9 @@ module trk_scheduler #(
 
   // Capture each late track and data in its entry
   for (genvar entry = 0; entry < 4; entry++) begin : gen_late_entry
+    logic [7:0]  track;
+    logic [63:0] data;
+
     assign late_entry_load[entry] = start_late && late_write_pointer == 2'(entry);
 
     trk_clock_gate u_late_entry_gate (
@@ -329,13 +332,16 @@ module trk_scheduler #(
 
     always_ff @(posedge late_entry_clk[entry] or negedge rst_core_n) begin
       if (!rst_core_n) begin
-        late_entry_track[entry] <= '0;
-        late_entry_data[entry] <= '0;
+        track <= '0;
+        data <= '0;
       end else begin
-        late_entry_track[entry] <= eval_track;
-        late_entry_data[entry] <= eval_late_data;
+        track <= eval_track;
+        data <= eval_late_data;
       end
     end
+
+    assign late_entry_track[entry] = track;
+    assign late_entry_data[entry] = data;
   end
 
   // Keep the lane slots
