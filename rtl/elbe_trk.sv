@@ -45,6 +45,7 @@ module elbe_trk #(
   logic samp_clock;
   logic spi_clock;
   logic rst_core_n;
+  logic rst_core_next_n;
   logic sample_path_rst_n;
   logic rst_samp_n;
   logic rst_lane_n;
@@ -178,15 +179,16 @@ module elbe_trk #(
   // Synchronize both edges of the core reset
   //
   // The core registers that drive the track-state and history SRAMs then
-  // clear only after a clock edge, and a chip reset cannot meet an SRAM
-  // write inside its setup and hold window. The clock must run in the reset.
+  // clear only after a clock edge, so a chip reset cannot meet an SRAM write
+  // inside its setup and hold window. The clock must run in the reset.
   trk_reset_sync #(
     .SYNC_ASSERT (1'b1)
   ) u_reset_core (
     .clk        (clk_core),
     .rst_n      (rst_n_core),
     .scan_mode  (scan_mode_core),
-    .rst_sync_n (rst_core_n)
+    .rst_sync_n (rst_core_n),
+    .rst_next_n (rst_core_next_n)
   );
 
   // Assert the sample-path resets at once from the register, and release them through the synchronizers.
@@ -378,6 +380,7 @@ module elbe_trk #(
     .clk                     (clk_core),
     .scan_en                 (scan_en_core),
     .rst_core_n              (rst_core_n),
+    .rst_core_next_n         (rst_core_next_n),
     .host_cmd_valid          (host_cmd_valid),
     .host_cmd                (host_cmd),
     .host_track              (host_track),

@@ -6,7 +6,8 @@ module trk_reset_sync #(
   input  logic clk,
   input  logic rst_n,
   input  logic scan_mode,
-  output logic rst_sync_n
+  output logic rst_sync_n,
+  output logic rst_next_n
 );
 
   logic clear_n;
@@ -35,5 +36,6 @@ module trk_reset_sync #(
   end
 
   assign rst_sync_n = stage_2 | scan_mode;
+  assign rst_next_n = stage_1 | scan_mode;
 
 endmodule

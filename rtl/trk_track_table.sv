@@ -6,6 +6,7 @@ module trk_track_table #(
   input  logic                    clk,
   input  logic                    scan_en,
   input  logic                    rst_core_n,
+  input  logic                    rst_core_next_n,
 
   input  logic                    host_cmd_valid,
   input  logic [3:0]              host_cmd,
@@ -64,6 +65,9 @@ module trk_track_table #(
   logic         state_write;
   logic [2:0]   state_enable;
   logic         history_enable;
+  logic         ports_open;
+  logic [2:0]   state_port_enable;
+  logic         history_port_enable;
   logic [63:0]  ts0_write_data;
   logic [63:0]  ts1_write_data;
   logic [63:0]  ts2_write_data;
@@ -196,10 +200,24 @@ module trk_track_table #(
     end
   end
 
+  // Close the SRAM ports at the clock edge that asserts the core reset
+  //
+  // The reset reaches the registers behind the SRAM pins through its tree
+  // after that edge, and some of their paths to the pins take longer than the
+  // rest of the cycle. This register takes the reset's next state at the same
+  // edge as the core synchronizer, so every enable is low at the next edge
+  // and stays low until the reset ends.
+  always_ff @(posedge clk) begin
+    ports_open <= rst_core_next_n;
+  end
+
+  assign state_port_enable = state_enable & {3{ports_open}};
+  assign history_port_enable = history_enable && ports_open;
+
   // Track state, one word each
   trk_sram_256x64 u_ts0 (
     .clk        (clk),
-    .enable     (state_enable[0]),
+    .enable     (state_port_enable[0]),
     .write      (state_write),
     .address    (address),
     .write_data (ts0_write_data),
@@ -208,7 +226,7 @@ module trk_track_table #(
 
   trk_sram_256x64 u_ts1 (
     .clk        (clk),
-    .enable     (state_enable[1]),
+    .enable     (state_port_enable[1]),
     .write      (state_write),
     .address    (address),
     .write_data (ts1_write_data),
@@ -217,7 +235,7 @@ module trk_track_table #(
 
   trk_sram_256x64 u_ts2 (
     .clk        (clk),
-    .enable     (state_enable[2]),
+    .enable     (state_port_enable[2]),
     .write      (state_write),
     .address    (address),
     .write_data (ts2_write_data),
@@ -227,7 +245,7 @@ module trk_track_table #(
   // Frequency history, low and high halves
   trk_sram_256x48 u_history_low (
     .clk        (clk),
-    .enable     (history_enable),
+    .enable     (history_port_enable),
     .write      (state_write),
     .address    (address),
     .write_data (writeback_history_data[47:0]),
@@ -236,7 +254,7 @@ module trk_track_table #(
 
   trk_sram_256x48 u_history_high (
     .clk        (clk),
-    .enable     (history_enable),
+    .enable     (history_port_enable),
     .write      (state_write),
     .address    (address),
     .write_data (writeback_history_data[95:48]),
