@@ -191,8 +191,11 @@ module trk_scheduler_tb;
   logic [N_LANES-1:0] expect_busy = '0;
   logic [N_LANES-1:0] expect_running = '0;
   int                 lane_owner[N_LANES];
-  bit                 late_pending = 1'b0;
   int                 late_wait = 0;
+  int                 expected_writes[$];
+  int                 expected_writes_max = 0;
+  bit                 request_reported = 1'b0;
+  int                 late_writes = 0;
   int                 compared = 0;
   int                 compared_due = 0;
   int                 compared_late = 0;
@@ -210,13 +213,14 @@ module trk_scheduler_tb;
   int                 scan_cycles_max = 0;
   int                 mismatches = 0;
   int                 mismatched_evaluations = 0;
+  int                 mismatched_writes = 0;
   int                 mismatched_reads = 0;
   int                 round_mismatches = 0;
   string              first_mismatch = "";
 
   task automatic fail(input string message);
-    $display("compared %0d evaluations (%0d due, %0d late, %0d waiting, %0d skipped), %0d mismatches before the failure",
-             compared, compared_due, compared_late, compared_waiting, compared_skipped, mismatches);
+    $display("compared %0d evaluations (%0d due, %0d late, %0d waiting, %0d skipped) and %0d late writes, %0d mismatches before the failure",
+             compared, compared_due, compared_late, compared_waiting, compared_skipped, late_writes, mismatches);
     $display("BENCH FAIL %s", message);
     $fatal(1, "scheduler unit bench failed");
   endtask
@@ -236,6 +240,25 @@ module trk_scheduler_tb;
     return $sformatf("%s (round %0d, track %0d, now %08x)", visit_step[visit], current_round,
                      visit_track[visit], visit_now[visit]);
   endfunction
+
+  // Find the latest visit of a track in this round
+  function automatic int latest_visit(input int track);
+    for (int visit = visit_next - 1; visit >= round_visit_first[current_round]; visit--) begin
+      if (visit_track[visit] == track)
+        return visit;
+    end
+    return NO_VISIT;
+  endfunction
+
+  // Report a late write that departs from the model
+  task automatic write_mismatch(input int visit, input string message);
+    mismatched_writes++;
+    if (visit == NO_VISIT)
+      mismatch($sformatf("%s/late_write", round_segment[current_round]), $sformatf("round %0d", current_round),
+               message);
+    else
+      mismatch(visit_step[visit], describe(visit), message);
+  endtask
 
   // Read the vector file
   task automatic read_vectors(input string path);
@@ -379,13 +402,13 @@ module trk_scheduler_tb;
 
   // Check one cycle of the ports
   //
-  // A departure of an evaluation from the model is reported and the run goes
-  // on, so that a track can be followed over later scans. The lane checks then
-  // follow the commits that the RTL made. Every other fault ends the run.
+  // A departure of an evaluation or a late write from the model is reported
+  // and the run goes on, so that a track can be followed over later scans. The
+  // lane checks then follow the commits that the RTL made. Every other fault
+  // ends the run.
   task automatic check_outcome(input int visit);
     bit    expect_commit;
     bit    expect_late;
-    bit    late_new;
     int    lane;
     string problems[$];
     string text;
@@ -396,14 +419,11 @@ module trk_scheduler_tb;
       fail($sformatf("round %0d: unknown value on a control output", current_round));
     expect_commit = visit != NO_VISIT && visit_code[visit] == "D";
     expect_late = visit != NO_VISIT && visit_code[visit] == "L";
-    late_new = late_write_request && !late_pending;
 
     // Only an evaluation can explain an action
     if (visit == NO_VISIT) begin
       if (commit_valid)
         fail($sformatf("slot start of track %0d on lane %0d with no evaluation", commit_track, commit_lane));
-      if (late_new)
-        fail($sformatf("late write of track %0d with no evaluation", late_write_track));
       if (missed_count_increment !== '0)
         fail($sformatf("miss count of %0d with no evaluation", missed_count_increment));
     end
@@ -419,17 +439,6 @@ module trk_scheduler_tb;
           && (commit_track !== 8'(visit_track[visit]) || commit_lane !== 3'(visit_lane[visit])))
         problems.push_back($sformatf("expected slot start of track %0d on lane %0d, got track %0d on lane %0d",
                                      visit_track[visit], visit_lane[visit], commit_track, commit_lane));
-      if (late_new && !expect_late)
-        problems.push_back($sformatf("expected outcome %s with ts2 %016x, got a late write of track %0d with %016x",
-                                     string'(visit_code[visit]), visit_ts2[visit], late_write_track,
-                                     late_write_data));
-      if (expect_late && !late_new)
-        problems.push_back($sformatf("expected a late write of %016x, got none (late write %s)", visit_ts2[visit],
-                                     late_write_request ? "still pending" : "idle"));
-      if (expect_late && late_new
-          && (late_write_track !== 8'(visit_track[visit]) || late_write_data !== visit_ts2[visit]))
-        problems.push_back($sformatf("expected late write of track %0d with ts2 %016x, got track %0d with %016x",
-                                     visit_track[visit], visit_ts2[visit], late_write_track, late_write_data));
       if (missed_count_increment !== 3'(expect_late))
         problems.push_back($sformatf("expected miss count %0d, got %0d", expect_late, missed_count_increment));
       if (problems.size() > 0) begin
@@ -481,12 +490,65 @@ module trk_scheduler_tb;
     if (host_refused)
       fail($sformatf("round %0d: host write to track %0d refused", current_round, command_track));
 
+    // Queue the model's late write
+    if (expect_late) begin
+      expected_writes.push_back(visit);
+      if (expected_writes.size() > expected_writes_max)
+        expected_writes_max = expected_writes.size();
+    end
+    check_late_write();
+
     // Late write handshake
-    late_pending = late_write_request && !late_write_grant;
-    late_wait = late_pending ? late_wait + 1 : 0;
+    late_wait = late_write_request && !late_write_grant ? late_wait + 1 : 0;
     if (late_wait > LATE_WAIT_MAX)
       fail($sformatf("round %0d: late write of track %0d not granted after %0d cycles", current_round,
                      late_write_track, late_wait));
+  endtask
+
+  // Match each late write with the oldest expected one
+  //
+  // A late write that skips expected ones reports each of them as not made.
+  // One that matches no expected write is reported once, at its request or
+  // at its grant, and leaves the queue as it is.
+  task automatic check_late_write();
+    int match;
+    int visit;
+
+    if (late_write_grant) begin
+      match = -1;
+      foreach (expected_writes[index]) begin
+        if (match < 0 && 8'(visit_track[expected_writes[index]]) === late_write_track)
+          match = index;
+      end
+      if (match < 0 && !request_reported)
+        write_mismatch(latest_visit(int'(late_write_track)),
+                       $sformatf("late write of track %0d with ts2 %016x and no late outcome waiting for it%s",
+                                 late_write_track, late_write_data,
+                                 expected_writes.size() > 0
+                                   ? $sformatf(", track %0d expected first", visit_track[expected_writes[0]])
+                                   : ""));
+      for (int index = 0; index < match; index++) begin
+        visit = expected_writes.pop_front();
+        write_mismatch(visit, $sformatf("expected a late write with ts2 %016x before that of track %0d, got none",
+                                        visit_ts2[visit], late_write_track));
+      end
+      if (match >= 0) begin
+        visit = expected_writes.pop_front();
+        late_writes++;
+        if (late_write_data !== visit_ts2[visit])
+          write_mismatch(visit, $sformatf("expected a late write with ts2 %016x, got %016x", visit_ts2[visit],
+                                          late_write_data));
+      end
+      request_reported = 1'b0;
+    end else if (late_write_request && expected_writes.size() == 0) begin
+      if (!request_reported)
+        write_mismatch(latest_visit(int'(late_write_track)),
+                       $sformatf("late write of track %0d with ts2 %016x requested, no late outcome waiting",
+                                 late_write_track, late_write_data));
+      request_reported = 1'b1;
+    end else begin
+      request_reported = 1'b0;
+    end
   endtask
 
   always @(posedge clk) begin
@@ -593,6 +655,7 @@ module trk_scheduler_tb;
     logic [191:0] read_state;
     int           cycles;
     int           first_action;
+    int           visit;
     byte          kind;
 
     // Boundary while the scan waits on the barrier
@@ -657,6 +720,13 @@ module trk_scheduler_tb;
     wait_parked(round);
     @(posedge clk);
 
+    // Report late writes that the round did not make
+    while (expected_writes.size() > 0) begin
+      visit = expected_writes.pop_front();
+      write_mismatch(visit, $sformatf("expected a late write with ts2 %016x, none made in the round",
+                                      visit_ts2[visit]));
+    end
+
     // Report the scan period of each round
     if (scan_cycles == 0)
       fail($sformatf("round %0d: scan period not measured", round));
@@ -713,10 +783,11 @@ module trk_scheduler_tb;
              host_writes, host_reads, commands);
     $display("compared %0d evaluations (%0d due, %0d late, %0d waiting, %0d skipped)", compared,
              compared_due, compared_late, compared_waiting, compared_skipped);
+    $display("compared %0d late writes, up to %0d waiting at once", late_writes, expected_writes_max);
     $display("scan of %0d to %0d cycles a round", scan_cycles_min, scan_cycles_max);
     if (mismatches > 0) begin
-      $display("%0d mismatches: %0d in evaluations and %0d in host reads", mismatches, mismatched_evaluations,
-               mismatched_reads);
+      $display("%0d mismatches: %0d in evaluations, %0d in late writes and %0d in host reads", mismatches,
+               mismatched_evaluations, mismatched_writes, mismatched_reads);
       $display("BENCH FAIL %0d mismatches, first at %s", mismatches, first_mismatch);
       $fatal(1, "scheduler unit bench failed");
     end
