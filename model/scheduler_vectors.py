@@ -384,14 +384,21 @@ def late_behind():
     return segments
 
 
-# Six late tracks in a row of indices
+# Six late tracks in a row of indices, then the same with the first late
+# write held 3 cycles, so that four late writes wait at once
 RUN_TRACKS = range(100, 106)
+RUN_HOLD = 3
 
 
 def late_run():
-    jobs = [Job(f"late_run/track{track}", track_state(0x3000_0000, 0x2FF0_0000, 0x400), relative_plan(leads(-100)),
-                track=track) for track in RUN_TRACKS]
-    return [("late_run", jobs, {})]
+    segments = []
+    for name, hold in (("late_run", 0), (f"late_run_hold{RUN_HOLD}", RUN_HOLD)):
+        jobs = [Job(f"{name}/track{track}", track_state(0x3000_0000, 0x2FF0_0000, 0x400), relative_plan(leads(-100)),
+                    track=track,
+                    writeback_request=(LATE_REQUEST_OFFSET, hold) if hold and track == RUN_TRACKS[0] else None)
+                for track in RUN_TRACKS]
+        segments.append((name, jobs, {}))
+    return segments
 
 
 # Two late tracks 1 to 4 indices apart. The bench holds the leader's late write
@@ -556,6 +563,7 @@ def main():
         expected[f"late_behind{late_visits}_{ahead}/track101"] = outcomes
     for track in RUN_TRACKS:
         expected[f"late_run/track{track}"] = ["late"]
+        expected[f"late_run_hold{RUN_HOLD}/track{track}"] = ["late"]
     for hold in SPACING_HOLDS:
         for distance in SPACING_DISTANCES:
             for track in (100, 100 + distance):
