@@ -29,7 +29,7 @@ help:
 	@echo "make bench [BENCH_RUNS=...]    chip testbench in the simulator"
 	@echo "make model-test                reference model tests"
 	@echo "make unit-predictor            predictor unit testbench against the model (unit-predictor-faults: seen failing)"
-	@echo "make unit-scheduler            scheduler unit testbench against the model (unit-scheduler-known: its listed misses)"
+	@echo "make unit-scheduler            scheduler unit testbench against the model (unit-scheduler-faults: seen failing)"
 	@echo "make gaps-run wrap-run         chip runs over 2.5 s of real gaps and across the sample time wrap"
 	@echo "make reset-seeds               reset tests from 48 random start states"
 	@echo "make power-breakdown           the top's power by class, unit and clock gate"
@@ -216,7 +216,7 @@ signoff: signoff-top
 # Continuous integration, every step counted
 CI_STEPS := signoff-design-lane signoff-design-top place-lane-full equiv-lane-placed \
             signoff-early-lane signoff-early-top check-floorplan xcheck model-test \
-            unit-predictor unit-predictor-faults unit-scheduler-known unit-scheduler-faults \
+            unit-predictor unit-predictor-faults unit-scheduler unit-scheduler-faults \
             wrap-run wrap-faults manifest-check manifest-check-stale
 
 ci:

@@ -1,6 +1,6 @@
 # Scheduler unit testbench
 
-.PHONY: unit-scheduler unit-scheduler-known unit-scheduler-faults
+.PHONY: unit-scheduler unit-scheduler-faults
 
 UNIT_RTL ?= rtl
 UNIT_SCHEDULER := build/unit/scheduler
@@ -23,14 +23,6 @@ unit-scheduler: $(UNIT_SCHEDULER_VECTORS)
 	mkdir -p $(dir $(UNIT_SCHEDULER_LOG))
 	$(call simulate,trk_scheduler_tb,tb/trk_scheduler_tb.sv $(UNIT_SCHEDULER_RTL) $(UNIT_SCHEDULER_MODELS),+vectors=$(UNIT_SCHEDULER_VECTORS),$(UNIT_SCHEDULER_LOG))
 	tail -1 $(UNIT_SCHEDULER_LOG) | grep -q "BENCH PASS"
-
-# Bench on the RTL in UNIT_RTL, failing exactly at the listed known misses
-UNIT_SCHEDULER_KNOWN := tests/unit_known_misses/scheduler.txt
-
-unit-scheduler-known: $(UNIT_SCHEDULER_VECTORS)
-	mkdir -p $(dir $(UNIT_SCHEDULER_LOG))
-	-$(call simulate,trk_scheduler_tb,tb/trk_scheduler_tb.sv $(UNIT_SCHEDULER_RTL) $(UNIT_SCHEDULER_MODELS),+vectors=$(UNIT_SCHEDULER_VECTORS),$(UNIT_SCHEDULER_LOG))
-	python3 tb/bench_mismatches.py known --list $(UNIT_SCHEDULER_KNOWN) --log $(UNIT_SCHEDULER_LOG)
 
 # Each patch, on its own copy of the RTL, must add a mismatch to those of the
 # unchanged RTL, or stop the bench where the unchanged RTL does not stop.
