@@ -59,3 +59,6 @@ unit_predictor,predictor unit testbench: 10099 loads and 10099 write-backs equal
 unit_scheduler,scheduler unit testbench: 51 mismatches at the late cases over 55705 evaluations (erratum of release 2.0),,,,,,,
 wrap_run,chip across the sample time wrap: 11 records equal to the model,,,,,,,
 gaps_run,chip over 2525 ms from reset with gaps of 0.3 s and 1.8 s: 26 records equal; loads within 39.99 Hz,,,,,,,
+scheduler_queue_r20,scheduler unit testbench on release 2.0's scheduler: 94 mismatches at 59 steps of the late cases over 55714 evaluations (runs/scheduler_queue.rst),,,,,,,
+scheduler_queue,scheduler unit testbench on the queued late writes: BENCH PASS with 55714 evaluations and 19253 late writes equal to the model (runs/scheduler_queue.rst),,,,,,,
+scheduler_queue_faults,scheduler unit faults on the queued late writes: 6 of 6 patches caught (runs/scheduler_queue.rst),,,,,,,
