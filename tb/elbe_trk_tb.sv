@@ -2896,6 +2896,117 @@ module elbe_trk_tb;
     burst_end_meets_scan();
   endtask
 
+  // Late track right behind another late track. Track a stays late for the
+  // whole run, so each scan visit writes it, and track b is set valid with its
+  // start 1,448 samples past. The first visit of b comes in the cycle in which
+  // a's late write is requested, and must still count b as missed and move its
+  // start on one interval, to 600 samples after the valid bit.
+  task automatic late_behind_late_trial(int late_index);
+    track_state_t late_state;
+    track_state_t state;
+    record_t      record;
+    bit [6:0]     staging[$];
+    bit [31:0]    words[$];
+    bit [31:0]    start;
+    int           late_track;
+    int           track;
+    int           set_at;
+    int           taken_at;
+    int           missed;
+    int           late_from;
+    int           fewest;
+    int           most;
+    int           read_at;
+
+    late_track = late_index;
+    track = late_index + 1;
+    reg_write(ADDR_MISSED, 32'd0);
+
+    // Keep track a late for the whole trial
+    measure_chip_lag();
+    late_state.freq = {rand32(), rand32()};
+    late_state.rate = '0;
+    late_state.interval = 24'd128;
+    late_state.phase = random_axis_phase();
+    late_state.next = 32'(stream_time() - chip_lag) - 32'h1000_0000;
+    late_state.last = late_state.next - 32'd4096;
+    write_track(late_track, late_state, 1'b1);
+    late_from = clk_cycles;
+
+    // Write track b with its valid bit clear, due to be set at sample set_at
+    set_at = start_after_frames(9, 400) - chip_lag;
+    state.freq = {rand32(), rand32()};
+    state.rate = 24'(rand_range(-4096, 4095));
+    state.interval = 24'd128;
+    state.phase = random_axis_phase();
+    state.next = 32'(set_at - 1448);
+    state.last = state.next - 32'(rand_range(4096, 65536));
+    write_track(track, state, 1'b0);
+
+    // End the valid frame at chip sample set_at
+    if (stream_time() > set_at + chip_lag - 180)
+      fail($sformatf("late_behind_late: set-up of track %0d ran past sample %0d", track, set_at));
+    wait_sample(set_at + chip_lag - 160);
+    reg_write(ADDR_TRACK_CMD, CMD_SET);
+    taken_at = stream_time() - chip_lag;
+    if (abs_int(taken_at - set_at) > 3)
+      note_error($sformatf("late_behind_late: valid frame of track %0d ended at sample %0d, planned %0d",
+                           track, taken_at, set_at));
+
+    // The first visit must have moved next on by one interval
+    start = state.next + 32'd2048;
+    reg_write(ADDR_TRACK_CMD, CMD_READ);
+    read_at = stream_time() - chip_lag;
+    staging = {7'h1E, 7'h1F};
+    read_list(staging, words);
+    say($sformatf("late_behind_late: tracks %0d and %0d, b valid at S = %0d, read at S + %0d gives next = S + %0d",
+                  late_track, track, set_at, read_at - set_at, $signed(words[1] - 32'(set_at))));
+    if (words[1] != start || words[0] != state.last)
+      note_error($sformatf("late_behind_late: track %0d behind late track %0d reads last/next %08h/%08h, expected %08h/%08h (next = S + 600)",
+                           track, late_track, words[0], words[1], state.last, start));
+
+    // Its burst must start at S + 600
+    expected = {};
+    record = predict_burst(track, start, state, 1'b0, 16'd0, 32'd0);
+    queue_expected(record);
+    wait_sample(int'(start) + chip_lag + 64 + 150);
+    track_command(track, CMD_CLEAR);
+    track_command(late_track, CMD_CLEAR);
+
+    // Track a counts once a scan of 256 to 270 cycles, and b once
+    fewest = (clk_cycles - late_from) / 270 - 1;
+    read_missed(missed);
+    most = (clk_cycles - late_from) / 256 + 2;
+    if (missed < fewest || missed > most)
+      note_error($sformatf("late_behind_late: MISSED %0d with track %0d late throughout, expected %0d to %0d",
+                           missed, late_track, fewest, most));
+    say($sformatf("late_behind_late: MISSED %0d, %0d to %0d allowed", missed, fewest, most));
+    drain_and_check($sformatf("late_behind_late tracks %0d and %0d", late_track, track));
+
+    // Written back as usual
+    track_command(track, CMD_READ);
+    read_list(staging, words);
+    if (words[0] != start + 32'd64 || words[1] != start + 32'd2048)
+      note_error($sformatf("late_behind_late: track %0d written back with last/next %08h/%08h, expected %08h/%08h",
+                           track, words[0], words[1], start + 32'd64, start + 32'd2048));
+    expect_idle_lanes($sformatf("late_behind_late tracks %0d and %0d", late_track, track));
+  endtask
+
+  task automatic run_late_behind_late();
+    int late_tracks[$];
+    start_chip();
+    stream_kind = STREAM_ZERO;
+    set_config(64, 0, 0, 0, 48'd0, 0, 32'd0);
+    reg_write(ADDR_CTRL, 32'h2);
+
+    // Pairs at both ends of the table and between
+    late_tracks = {0, 37, 90, 127, 164, 219, 254};
+    late_tracks.push_back(rand_range(1, 253));
+    foreach (late_tracks[i])
+      late_behind_late_trial(late_tracks[i]);
+    say($sformatf("late_behind_late: %0d pairs tried", late_tracks.size()));
+  endtask
+
   // Sample FIFO overflow while clk is held, and the overrange count
   task automatic run_overflow();
     bit [31:0] value;
@@ -2958,8 +3069,8 @@ module elbe_trk_tb;
   endtask
 
   // Main
-  // A run may play a second test after its first (+then=pull_in), so that the
-  // bench keeps to twelve runs.
+  // A run may play a second test after its first (+then=pull_in after overflow,
+  // +then=late_behind_late after in_flight), so that the bench keeps to twelve runs.
   string then_name = "";
   bit run_go   = 1'b0;
   bit run_done = 1'b0;
@@ -2990,7 +3101,7 @@ module elbe_trk_tb;
     join_none
     if (!(test_name inside {"workload", "basic", "contention", "fifo_full", "reassign", "reset_chip",
                             "reset_spi", "reset_sample", "reset_min", "load_bound", "in_flight",
-                            "overflow", "pull_in", "gaps", "wrap"}))
+                            "late_behind_late", "overflow", "pull_in", "gaps", "wrap"}))
       fail($sformatf("unknown test '%s'", test_name));
     run_go = 1'b1;
     wait (run_done);
@@ -3059,6 +3170,18 @@ module elbe_trk_tb;
     wait (run_go);
     if (test_name == "in_flight") begin
       run_in_flight();
+      if (then_name == "late_behind_late")
+        run_late_behind_late();
+      else if (then_name != "")
+        fail($sformatf("unknown second test '%s'", then_name));
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "late_behind_late") begin
+      run_late_behind_late();
       run_done = 1'b1;
     end
   end
