@@ -73,7 +73,7 @@
       "+test=reset_sample",
       "+test=reset_min",
       "+test=load_bound",
-      "+test=in_flight",
+      "+test=in_flight +then=late_behind_late",
       "+test=overflow +then=pull_in"
     ]
   },
