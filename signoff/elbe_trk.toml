@@ -206,6 +206,11 @@ name = "history_offsets_not_moved"
 patch = "tests/faults/history_offsets_not_moved.patch"
 fails = "bench"
 
+[[fault]]
+name = "late_dropped_behind_late"
+patch = "tests/faults/late_dropped_behind_late.patch"
+fails = "bench"
+
 # The release 1.0 gain range put back, caught by the pull-in run after overflow
 [[fault]]
 name = "fll_gain_range_1p0"
