@@ -62,3 +62,4 @@ gaps_run,chip over 2525 ms from reset with gaps of 0.3 s and 1.8 s: 26 records e
 scheduler_queue_r20,scheduler unit testbench on release 2.0's scheduler: 94 mismatches at 59 steps of the late cases over 55714 evaluations (runs/scheduler_queue.rst),,,,,,,
 scheduler_queue,scheduler unit testbench on the queued late writes: BENCH PASS with 55714 evaluations and 19253 late writes equal to the model (runs/scheduler_queue.rst),,,,,,,
 scheduler_queue_faults,scheduler unit faults on the queued late writes: 6 of 6 patches caught (runs/scheduler_queue.rst),,,,,,,
+late_behind_late,chip bench run late_behind_late: 8 of 8 pairs pass on the queued scheduler and every pair fails on release 2.0 (runs/late_behind_late.rst),,,,,,,
