@@ -115,6 +115,7 @@ module trk_scheduler_tb;
     .clk                     (clk),
     .scan_en                 (1'b0),
     .rst_core_n              (rst_core_n),
+    .rst_core_next_n         (rst_core_n),
     .host_cmd_valid          (host_cmd_valid),
     .host_cmd                (host_cmd),
     .host_track              (host_track),
