@@ -76,7 +76,85 @@ set line [format "flat timing %s %s: setup %.3f ns, hold %.3f ns (%s parasitics,
   $mode $corner $setup $hold $::env(PARASITICS) $::env(CLOCKS)]
 puts $line
 puts "paths: $report"
+
+# Time the core reset's assertion at the track-table SRAMs. The core
+# synchronizer asserts the reset at a clock edge. The registers that it
+# clears must leave the SRAM pins still within that edge's hold time, and the
+# port register must close every SRAM enable before the next edge. Timing
+# arcs from clear pins are off by default, so they are turned on for the
+# first check alone.
+set reset_failed 0
+if {$mode eq "func"} {
+  set stages [get_cells {u_reset_core.stage_2*}]
+  set ports_open [get_cells {u_track_table.ports_open*}]
+  if {[llength $stages] != 1 || [llength $ports_open] != 1} {
+    puts "FAIL: [llength $stages] cells match u_reset_core.stage_2 and [llength $ports_open] u_track_table.ports_open, expected 1 each"
+    exit 1
+  }
+  set sram_pins {}
+  set enable_pins {}
+  foreach macro {ts0 ts1 ts2 history_low history_high} {
+    set count 0
+    foreach pin [get_pins -of_objects [get_cells u_track_table.u_$macro.u_macro] -filter "direction == input"] {
+      set name [get_full_name $pin]
+      if {![string match {*A_CLK} $name] && ![string match {*A_BIST_*} $name]} {
+        lappend sram_pins $pin
+        incr count
+      }
+      if {[string match {*A_MEN} $name]} {
+        lappend enable_pins $pin
+      }
+    }
+    if {$count == 0} {
+      puts "FAIL: no input pins found on u_track_table.u_$macro.u_macro"
+      exit 1
+    }
+  }
+  if {[llength $enable_pins] != 5} {
+    puts "FAIL: [llength $enable_pins] SRAM enable pins found, expected 5"
+    exit 1
+  }
+
+  # Earliest change at the SRAM pins after the asserting edge
+  set ::sta_preset_clear_arcs_enabled 1
+  report_checks -from $stages -to $sram_pins -path_delay min -format full_clock_expanded -digits 3 >> $report
+  set paths [find_timing_paths -from $stages -to $sram_pins -path_delay min -group_path_count 1]
+  set ::sta_preset_clear_arcs_enabled 0
+  if {[llength $paths] == 0} {
+    puts "FAIL: no path from the core reset synchronizer to the SRAM pins"
+    exit 1
+  }
+  set slack [get_property [lindex $paths 0] slack]
+  set endpoint [get_full_name [get_property [lindex $paths 0] endpoint]]
+  puts [format "reset assertion at the track-table SRAMs %s: hold %.3f ns at %s" $corner $slack $endpoint]
+  if {$slack < 0} {
+    set reset_failed 1
+  }
+
+  # SRAM enables closed by the next edge
+  report_checks -from $ports_open -to $enable_pins -path_delay max -format full_clock_expanded -digits 3 >> $report
+  report_checks -from $ports_open -to $enable_pins -path_delay min -format full_clock_expanded -digits 3 >> $report
+  set line_close "SRAM ports closed by the reset $corner:"
+  foreach {check delay} {setup max hold min} {
+    set paths [find_timing_paths -from $ports_open -to $enable_pins -path_delay $delay -group_path_count 5 -endpoint_path_count 1]
+    if {[llength $paths] != 5} {
+      puts "FAIL: [llength $paths] $check paths from the port register to the 5 SRAM enables"
+      exit 1
+    }
+    set worst [get_property [lindex $paths 0] slack]
+    append line_close [format " %s %.3f ns," $check $worst]
+    if {$worst < 0} {
+      set reset_failed 1
+    }
+  }
+  puts [string trimright $line_close ","]
+}
+
 if {$setup < 0 || $hold < 0} {
   puts "FAIL: $line"
+  exit 1
+}
+if {$reset_failed} {
+  puts "FAIL: reset assertion into the track-table SRAMs"
   exit 1
 }
