@@ -21,7 +21,8 @@ clock-top: $(PD_TOP)/4_clock.odb
 $(PD_TOP)/6_route.odb: $(PD_TOP)/4_clock.odb flow/top/route.tcl flow/top/clock_balance.tcl flow/top/corners.tcl flow/top/finish.tcl $(FLOW_COMMON)
 	$(TOP_ENV) ROUTE_THREADS=$(ROUTE_THREADS) $(PNR_RUN) flow/top/route.tcl 2>&1 | tee $(PD_TOP)/5_route.log
 
-# ECO on the routed chip: hold delay behind the scan enable pad
+# ECO on the routed chip: setup repair on the routed wires, and hold delay
+# behind the scan enable pad
 $(PD_TOP)/6_final.odb: $(PD_TOP)/6_route.odb flow/top/eco.tcl flow/top/corners.tcl flow/top/finish.tcl $(FLOW_COMMON)
 	$(TOP_ENV) ROUTE_THREADS=$(ROUTE_THREADS) $(PNR_RUN) flow/top/eco.tcl 2>&1 | tee $(PD_TOP)/6_eco.log
 

@@ -1,4 +1,5 @@
-# Chip ECO on the routed database: hold delay behind the scan enable pad
+# Chip ECO on the routed database: setup repair on the routed wires, and
+# hold delay behind the scan enable pad
 #
 # Both modes of the constraints hold scan_en still by case analysis, so no
 # repair saw its edges. Flat timing of the routed chip with the case taken off
@@ -34,6 +35,21 @@ set_kit_dont_use
 set_dont_use {sg13g2_IOPad*}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Repair setup on the routed chip's extraction and route the changed nets
+# again. The routing stage repairs on its own extraction, but routing its
+# changes anew can move a path by half a nanosecond: its worst setup path read
+# +0.405 ns at that repair and -0.122 ns once routed, on a path held back by a
+# hold delay cell (u_predictor.gen_entry[1].taken_a[3]).
+extract_core $results/6_eco_setup.spef
+report_worst_slack -max -digits 3
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.1
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+global_route -end_incremental
+route_with_fill $results 6_eco_setup
 
 # The scan enable's net from its pad cell to the root of its buffer tree
 set pad [$block findInst u_pad_scan_en.u_cell]
