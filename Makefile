@@ -32,6 +32,7 @@ help:
 	@echo "make unit-scheduler            scheduler unit testbench against the model (unit-scheduler-faults: seen failing)"
 	@echo "make gaps-run wrap-run         chip runs over 2.5 s of real gaps and across the sample time wrap"
 	@echo "make reset-seeds               reset tests from 48 random start states"
+	@echo "make sram-reset-check          resets of the registers that drive the track-table SRAMs (-routed, -faults)"
 	@echo "make power-breakdown           the top's power by class, unit and clock gate"
 	@echo "make signoff-early-lane/top    sign-off constraint checks before routing"
 	@echo "make ci                        every check that CI runs"
@@ -217,7 +218,7 @@ signoff: signoff-top
 CI_STEPS := signoff-design-lane signoff-design-top place-lane-full equiv-lane-placed \
             signoff-early-lane signoff-early-top check-floorplan xcheck model-test \
             unit-predictor unit-predictor-faults unit-scheduler unit-scheduler-faults \
-            wrap-run wrap-faults manifest-check manifest-check-stale
+            wrap-run wrap-faults sram-reset-check sram-reset-check-faults manifest-check manifest-check-stale
 
 ci:
 	@passed=0; failed=0; \

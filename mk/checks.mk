@@ -158,7 +158,8 @@ antenna-strict:
 	python3 scripts/antenna_markers.py $(CHECKS)/antenna/strict.lyrdb
 
 # Every check above, each counted
-CHECK_STEPS := gaps-run reset-seeds scan-flush-lane scan-flush-top flat-timing interface-table clock-report utilization current-density ir-drop
+CHECK_STEPS := gaps-run reset-seeds sram-reset-check-routed scan-flush-lane scan-flush-top flat-timing interface-table clock-report \
+               utilization current-density ir-drop
 
 checks:
 	@passed=0; failed=0; \

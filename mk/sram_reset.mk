@@ -13,7 +13,7 @@ SRAM_RESET_MACROS := $(foreach macro,ts0 ts1 ts2 history_low history_high,u_trac
 SRAM_RESET_LIBS = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(KIT_REF)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
   $(foreach macro,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist,$(KIT_REF)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib) \
-  views/bondpad_70x70.lib $(PD_LANE)/trk_lane_typ_1p20V_25C.lib
+  views/bondpad_70x70.lib handoff/trk_lane_typ_1p20V_25C.lib
 
 # Check one netlist: $(call sram_reset_check,NETLIST)
 define sram_reset_check
@@ -24,11 +24,11 @@ endef
 # Synthesized netlist, with the lane as a black box
 SRAM_RESET_NETLIST ?= $(TOP_NETLIST)
 
-sram-reset-check: $(SRAM_RESET_NETLIST) $(PD_LANE)/trk_lane_typ_1p20V_25C.lib
+sram-reset-check: $(SRAM_RESET_NETLIST)
 	$(call sram_reset_check,$(SRAM_RESET_NETLIST))
 
 # Final netlist of the routed chip, with its buffers, scan flip-flops and ECO cells
-sram-reset-check-routed: $(PD_TOP)/6_final.odb $(PD_LANE)/trk_lane_typ_1p20V_25C.lib
+sram-reset-check-routed: $(PD_TOP)/6_final.odb
 	$(call sram_reset_check,$(PD_TOP)/6_final.v)
 
 # Each patch, synthesized from its own copy of the RTL, must fail the check
@@ -42,7 +42,7 @@ $(CHECK_FAULTS)/%/synth/elbe_trk.v: tests/check_faults/%.patch $(TOP_RTL) constr
 	patch -d $(CHECK_FAULTS)/$* -p1 --forward --batch --quiet < $<
 	$(call synthesize,elbe_trk,$(CHECK_FAULTS)/$*/synth,constraints/elbe_trk.sdc,$(subst rtl/,$(CHECK_FAULTS)/$*/rtl/,$(TOP_RTL)),trk_lane,,)
 
-sram-reset-check-faults: $(PD_LANE)/trk_lane_typ_1p20V_25C.lib
+sram-reset-check-faults:
 	@test -n "$(SRAM_RESET_FAULTS)" || { echo "FAIL: no patches in tests/check_faults"; exit 1; }
 	@mkdir -p $(CHECK_FAULTS); caught=0; total=0; \
 	for patch in $(SRAM_RESET_FAULTS); do \
