@@ -434,16 +434,16 @@ from a failing run of the reset tests from random start states.
        (``tools/reset_seeds.sh`` takes that RTL's folder as its argument).
 
 
-Release 2.0 at the limits of the time fields
---------------------------------------------
+Findings after release 2.0
+--------------------------
 
-The unit testbenches of the predictor and the scheduler compare release
-2.0's RTL with the reference model at every step, over the model's LEO
-passes and at the limits of the history, interval and sample time fields
-(Elbe-TRK testbenches, sections Predictor unit testbench and Scheduler
-unit testbench). Finding 26 comes from a failing case of the scheduler's bench.
-The RTL is not changed in release 2.0, so the finding stands as an erratum
-(Elbe-TRK release notes, release 2.0).
+The unit testbenches of the predictor and the scheduler compare the RTL with
+the reference model at every step, over the model's LEO passes and at the
+limits of the history, interval and sample time fields (Elbe-TRK
+testbenches, sections Predictor unit testbench and Scheduler unit
+testbench). Finding 26 comes from a failing case of the scheduler's bench,
+and finding 27 from the path of the chip reset to the track-table SRAMs.
+Release 2.1 fixes both.
 
 .. list-table::
    :header-rows: 1
@@ -456,22 +456,44 @@ The RTL is not changed in release 2.0, so the finding stands as an erratum
      - covered by
    * - 26
      - A late evaluation that comes while another track's late write is
-       still requested is dropped: ``start_late`` in ``trk_scheduler.sv``
-       (line 241) requires ``!late_write_request``. Two late tracks of
-       adjacent indices read in consecutive cycles lose the second one's
-       miss and its advance of ``next``, and with the late write held off
-       by a write-back or a commit, tracks 2 and 3 indices on are lost too.
-       The track is counted one scan (256 cycles, 154 samples) later, or N
-       scans later behind a neighbour that is N intervals late. One burst
-       is then missed that the specification starts when its lead at the
-       first visit lies from 218 to 63 + 154 (N + 1) samples, which needs a
-       track state written with ``next`` already past.
-     - minor
-     - None in release 2.0 (erratum). Removing the guard is no fix: the
-       second late outcome then replaces a late write that is still held
-       off. A fix must queue both late writes. Until then the host keeps
-       valid tracks that can fall late in one scan 4 or more indices apart
-       and never writes a track state whose ``next`` has passed.
-     - ``make unit-scheduler``, which fails with 51 mismatches at the late
-       cases, and ``make unit-scheduler-known``, which holds those failures
-       to the listed steps (``tests/unit_known_misses/scheduler.txt``).
+       still requested is dropped, because ``start_late`` requires the late
+       write register to be free. Two late tracks of adjacent indices lose
+       the second one's miss and its advance of ``next``, and with the late
+       write held off by a write-back or a commit, tracks 2 and 3 indices on
+       are lost too. The track is counted one scan (154 samples) or more
+       later, and a track set valid behind a track that stays late, with
+       ``next`` already past, never runs its burst.
+     - major
+     - Late writes wait in a queue of four (Elbe-TRK specification, section
+       Scheduler). A late write holds off scan reads, so at most three
+       reads issued before it can turn late behind it. A late outcome must
+       not simply replace a late write that is still held off.
+     - ``make unit-scheduler``, every evaluation and late write equal to
+       the model, with four late writes waiting at once. The chip bench run
+       ``late_behind_late`` at eight index pairs. The sign-off fault
+       ``late_dropped_behind_late`` and the unit fault
+       ``scheduler_late_dropped_when_pending``.
+   * - 27
+     - The core reset synchronizer asserted its output at once from
+       ``rst_n``, so a chip reset near the clock edge of a track-table write
+       cleared the write-back's state, track and result registers, the late
+       write's request, track and data and the command registers with no
+       relation to ``clk``. The table's multiplexers pass the change to the
+       SRAM pins inside their setup and hold window (A_MEN setup 0.32 to
+       0.85 ns and hold up to 0.38 ns at the slow corner), so an SRAM can
+       write part of a word or write the track's state into track 0, and
+       the five SRAMs can each take a different outcome.
+     - major
+     - The core synchronizer takes both edges of ``rst_n`` at ``clk``, so
+       these registers clear after a clock edge. The reset tree and the
+       paths behind it take longer than the rest of that cycle, so the
+       track table's port register, which takes the synchronizer's next
+       state at the same edge, holds the five SRAM enables low from the
+       next edge until the reset ends (Elbe-TRK specification, section
+       Clocks and resets).
+     - ``make sram-reset-check`` on the synthesized chip and
+       ``make sram-reset-check-routed`` on the routed one, which fail on
+       release 2.0's netlists, and ``make sram-reset-check-faults``. ``make
+       flat-timing``: the assertion's earliest arrival at the SRAM pins
+       after the asserting edge, and the port register's setup and hold to
+       the five enables, at both corners.

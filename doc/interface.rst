@@ -268,7 +268,11 @@ CTRL[0] set            sample path, lanes, lane slots, load pipeline,           
 =====================  ========================================================  ==============
 
 Each minimum covers two edges of every clock that the reset must clear, with
-margin. No port takes a transfer while the logic behind it is in reset:
+margin. The core takes the chip reset at the second or third rising edge of
+``clk`` after ``rst_n`` falls, so ``clk`` must run while ``rst_n`` is low. A
+write to the track-state or history SRAMs in the cycles before is either done
+in full or not started, so every track's words are either all as before the
+write or all as written. No port takes a transfer while the logic behind it is in reset:
 samples arriving during the chip or sample-path reset are not captured, and an
 SPI frame during the chip reset is not taken. Registers in the core can be
 written during a sample-path reset. ``samp_clk`` may stop and start again at
@@ -309,9 +313,9 @@ release complete                                   19.4 ns      30.1 ns
 The slow-corner delays were read with OpenROAD from the routed database and
 slow-corner parasitics of the chip's last whole sign-off run. The bounds are
 the one-cycle limits that sign-off timing holds on the two paths. With
-``spi_cs_n`` falling 50 ns after ``rst_n`` rises and its 20 ns setup to SCLK,
-the first rising SCLK edge of the frame comes at 70 ns or later, over twice
-the bound, and its 40th edge at 2,020 ns or later. The whole first frame is
+``spi_cs_n`` falling 50 ns after ``rst_n`` rises, at most 20 ns after an SCLK
+rise, the first rising SCLK edge of the frame comes 30 ns later, at 80 ns or
+later, over twice the bound, and its 40th edge at 2,030 ns or later. The whole first frame is
 then shifted with the logic behind the port out of reset.
 
 If you break the first rule, a frame whose 40th edge meets the release can be

@@ -355,6 +355,13 @@ bits) at evaluation:
   one interval (``next + 16 interval``) in ``ts2``; all other fields are kept.
   Later visits advance it again until it is due.
 
+Late writes of ``ts2`` wait in a queue of four and are written in the order of
+their evaluations, each in the first cycle that no slot start or write-back
+takes the table port. While a late write waits, the scan issues no read, so
+at most three reads issued before it can turn late behind it, and every late
+outcome is counted and written. A host command takes the port only once the
+queue is empty.
+
 A burst that falls due while every lane is busy is therefore missed only once
 its lead has run out, and the track then moves to its next real burst with its
 frequency state unchanged. The host must keep the interval at least 2,048
@@ -449,8 +456,16 @@ The three functional clocks are asynchronous. ``pps``, ``rst_n``, ``irq`` and
 ``status`` are asynchronous levels. There are no divided clocks: decimation
 and dumps use enables.
 
-Each domain has its own reset synchronizer, asserted at once and released
-after two edges of its clock. ``spi_cs_n`` high resets only the SPI bit
+Each domain has its own reset synchronizer, released after two edges of its
+clock. The sample-path and lane synchronizers are asserted at once. The core
+synchronizer takes the assertion of ``rst_n`` through its two stages as well,
+so the core clears at the second or third ``clk`` edge after ``rst_n`` falls,
+and ``clk`` must run during a chip reset. The registers that drive the
+track-state and history SRAMs then change only after a clock edge, and the
+track table's port register, which takes the synchronizer's next state at
+that edge, holds the enables of these five SRAMs low from the next edge until
+the reset ends. A chip reset that meets a table write leaves every track's
+words either all as before the write or all as written. ``spi_cs_n`` high resets only the SPI bit
 counter, the shift register and the MISO output register, so that every
 frame starts with MISO low. The received-frame register and its request
 toggle are cleared by the chip reset alone, and the frame
