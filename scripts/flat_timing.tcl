@@ -150,6 +150,24 @@ if {$mode eq "func"} {
   puts [string trimright $line_close ","]
 }
 
+# Share of the one-cycle bound that each step of the reset's release takes,
+# for the host rules around a chip reset
+if {$mode eq "func"} {
+  set release_line "reset release $corner:"
+  foreach {step from to} {
+    "rst_n pin to the core synchronizer" {get_ports rst_n} {get_pins {u_reset_core.stage_1*/D}}
+    "synchronizer to the SPI frame register" {get_cells {u_reset_core.stage_2*}} {get_pins {u_spi.frame*/RESET_B}}
+  } {
+    set paths [find_timing_paths -from [eval $from] -to [eval $to] -path_delay max -group_path_count 1]
+    if {[llength $paths] == 0} {
+      puts "FAIL: no path for the reset release step $step"
+      exit 1
+    }
+    append release_line [format " %s %.2f ns," $step [expr {7.518 - [get_property [lindex $paths 0] slack]}]]
+  }
+  puts "[string trimright $release_line ,] of 7.518 ns each"
+}
+
 if {$setup < 0 || $hold < 0} {
   puts "FAIL: $line"
   exit 1
