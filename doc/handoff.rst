@@ -266,7 +266,10 @@ both supplies are up, bring the chip out of reset as follows.
    valid bit, then set the scheduler enable (CTRL[1]).
 
 The chip reset clears every register, the track-valid vector and the FIFOs
-but not the SRAMs, whose contents are undefined after power-up. No track is
+but not the SRAMs, whose contents are undefined after power-up. The core
+takes the reset at the second or third ``clk`` edge after ``rst_n`` falls,
+so ``clk`` must run whenever you reset the chip, and a track-table write
+that the reset meets is either done in full or not started. No track is
 scanned until you set its valid bit, so you must write a track's state
 before you make it valid. The other resets, their minimum lengths and what
 each clears are in the Elbe-TRK interface, section Resets, and the
