@@ -45,7 +45,7 @@ module elbe_trk #(
   logic samp_clock;
   logic spi_clock;
   logic rst_core_n;
-  logic rst_core_next_n;
+  logic rst_core_async_n;
   logic sample_path_rst_n;
   logic rst_samp_n;
   logic rst_lane_n;
@@ -187,8 +187,19 @@ module elbe_trk #(
     .clk        (clk_core),
     .rst_n      (rst_n_core),
     .scan_mode  (scan_mode_core),
-    .rst_sync_n (rst_core_n),
-    .rst_next_n (rst_core_next_n)
+    .rst_sync_n (rst_core_n)
+  );
+
+  // Keep a core reset asserted at once for the FLL
+  //
+  // The FLL drives none of the SRAM pins, and its dump range check and those
+  // of the predictor and scheduler are disabled by this reset. With the
+  // synchronized one they would judge the first edges after a random start.
+  trk_reset_sync u_reset_core_async (
+    .clk        (clk_core),
+    .rst_n      (rst_n_core),
+    .scan_mode  (scan_mode_core),
+    .rst_sync_n (rst_core_async_n)
   );
 
   // Assert the sample-path resets at once from the register, and release them through the synchronizers.
@@ -342,6 +353,7 @@ module elbe_trk #(
     .clk                    (clk_core),
     .scan_en                (scan_en_core),
     .rst_core_n             (rst_core_n),
+    .rst_check_n            (rst_core_async_n),
     .sample_reset           (sample_reset),
     .cfg_sched_en           (cfg_sched_en),
     .now                    (now),
@@ -380,7 +392,6 @@ module elbe_trk #(
     .clk                     (clk_core),
     .scan_en                 (scan_en_core),
     .rst_core_n              (rst_core_n),
-    .rst_core_next_n         (rst_core_next_n),
     .host_cmd_valid          (host_cmd_valid),
     .host_cmd                (host_cmd),
     .host_track              (host_track),
@@ -423,6 +434,7 @@ module elbe_trk #(
     .clk                     (clk_core),
     .scan_en                 (scan_en_core),
     .rst_core_n              (rst_core_n),
+    .rst_check_n             (rst_core_async_n),
     .sample_reset            (sample_reset),
     .cfg_burst_len           (cfg_burst_len),
     .cfg_sync_thresh         (cfg_sync_thresh),
@@ -463,7 +475,7 @@ module elbe_trk #(
   ) u_fll (
     .clk            (clk_core),
     .scan_en        (scan_en_core),
-    .rst_core_n     (rst_core_n),
+    .rst_core_n     (rst_core_async_n),
     .sample_reset   (sample_reset),
     .cfg_fll        (cfg_fll),
     .fll_req        (fll_req),

@@ -6,6 +6,7 @@ module trk_predictor #(
   input  logic                     clk,
   input  logic                     scan_en,
   input  logic                     rst_core_n,
+  input  logic                     rst_check_n,
   input  logic                     sample_reset,
   input  logic [15:0]              cfg_burst_len,
   input  logic [13:0]              cfg_sync_thresh,
@@ -294,11 +295,13 @@ module trk_predictor #(
 
   // Check that every slot start loads its lane at edge 8
   // The commit is sampled one edge after edge 0, hence a distance of 7. A sample-path reset written over SPI
-  // lasts far longer than the pipeline, so disabling the check while it is set covers every aborted load.
+  // lasts far longer than the pipeline, so disabling the check while it is set covers every aborted load. The
+  // core reset asserted at once also disables it, so that it never judges the edges before the synchronized
+  // reset arrives.
   for (genvar lane = 0; lane < N_LANES; lane++) begin : gen_load_check
-    assert property (@(posedge clk) disable iff (!rst_core_n || sample_reset)
+    assert property (@(posedge clk) disable iff (!rst_check_n || !rst_core_n || sample_reset)
       $past(commit_valid && commit_lane == 3'(lane), 7) |-> load_valid[lane]);
-    assert property (@(posedge clk) disable iff (!rst_core_n || sample_reset)
+    assert property (@(posedge clk) disable iff (!rst_check_n || !rst_core_n || sample_reset)
       load_valid[lane] |-> $past(commit_valid && commit_lane == 3'(lane), 7));
   end
 

@@ -6,8 +6,7 @@ module trk_reset_sync #(
   input  logic clk,
   input  logic rst_n,
   input  logic scan_mode,
-  output logic rst_sync_n,
-  output logic rst_next_n
+  output logic rst_sync_n
 );
 
   logic clear_n;
@@ -36,6 +35,5 @@ module trk_reset_sync #(
   end
 
   assign rst_sync_n = stage_2 | scan_mode;
-  assign rst_next_n = stage_1 | scan_mode;
 
 endmodule

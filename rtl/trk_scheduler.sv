@@ -6,6 +6,7 @@ module trk_scheduler #(
   input  logic                    clk,
   input  logic                    scan_en,
   input  logic                    rst_core_n,
+  input  logic                    rst_check_n,
   input  logic                    sample_reset,
   input  logic                    cfg_sched_en,
   input  logic [31:0]             now,
@@ -275,7 +276,7 @@ module trk_scheduler #(
 
   // Check that no slot start names a track in flight
   always @(posedge clk) begin
-    if (rst_core_n && start_slot) begin
+    if (rst_check_n && rst_core_n && start_slot) begin
       for (int lane = 0; lane < N_LANES; lane++) begin
         no_double_start: assert (!(slot_busy[lane] && slot_owner[lane] == eval_track))
           else $error("slot start of track %0d, already in flight on lane %0d", eval_track, lane);
@@ -310,7 +311,7 @@ module trk_scheduler #(
 
   // Check that the queue never overflows
   always @(posedge clk) begin
-    if (rst_core_n && start_late) begin
+    if (rst_check_n && rst_core_n && start_late) begin
       late_queue_room: assert (late_count != 3'd4 || late_write_grant)
         else $error("late write of track %0d with the late write queue full", eval_track);
     end

@@ -6,7 +6,6 @@ module trk_track_table #(
   input  logic                    clk,
   input  logic                    scan_en,
   input  logic                    rst_core_n,
-  input  logic                    rst_core_next_n,
 
   input  logic                    host_cmd_valid,
   input  logic [3:0]              host_cmd,
@@ -65,7 +64,6 @@ module trk_track_table #(
   logic         state_write;
   logic [2:0]   state_enable;
   logic         history_enable;
-  logic         ports_open;
   logic [2:0]   state_port_enable;
   logic         history_port_enable;
   logic [63:0]  ts0_write_data;
@@ -200,19 +198,14 @@ module trk_track_table #(
     end
   end
 
-  // Close the SRAM ports at the clock edge that asserts the core reset
+  // Close the SRAM ports while the core reset is asserted
   //
-  // The reset reaches the registers behind the SRAM pins through its tree
-  // after that edge, and some of their paths to the pins take longer than the
-  // rest of the cycle. This register takes the reset's next state at the same
-  // edge as the core synchronizer, so every enable is low at the next edge
-  // and stays low until the reset ends.
-  always_ff @(posedge clk) begin
-    ports_open <= rst_core_next_n;
-  end
-
-  assign state_port_enable = state_enable & {3{ports_open}};
-  assign history_port_enable = history_enable && ports_open;
+  // The core reset asserts at a clock edge, but reaches the registers behind
+  // the SRAM pins through its tree, and some of their paths to the pins take
+  // longer than the rest of that cycle. The enables take the reset itself,
+  // so they are low by the next edge and stay low until the reset ends.
+  assign state_port_enable = state_enable & {3{rst_core_n}};
+  assign history_port_enable = history_enable && rst_core_n;
 
   // Track state, one word each
   trk_sram_256x64 u_ts0 (

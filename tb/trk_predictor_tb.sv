@@ -97,6 +97,7 @@ module trk_predictor_tb;
     .clk                     (clk),
     .scan_en                 (1'b0),
     .rst_core_n              (rst_core_n),
+    .rst_check_n             (rst_core_n),
     .sample_reset            (1'b0),
     .cfg_burst_len           (cfg_burst_len),
     .cfg_sync_thresh         (cfg_sync_thresh),
