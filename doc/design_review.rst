@@ -486,14 +486,13 @@ Release 2.1 fixes both.
      - major
      - The core synchronizer takes both edges of ``rst_n`` at ``clk``, so
        these registers clear after a clock edge. The reset tree and the
-       paths behind it take longer than the rest of that cycle, so the
-       track table's port register, which takes the synchronizer's next
-       state at the same edge, holds the five SRAM enables low from the
-       next edge until the reset ends (Elbe-TRK specification, section
-       Clocks and resets).
+       paths behind it take longer than the rest of that cycle, so the five
+       SRAM enables take the synchronized reset itself, a timed path, and
+       are low from the next edge until the reset ends (Elbe-TRK
+       specification, section Clocks and resets).
      - ``make sram-reset-check`` on the synthesized chip and
        ``make sram-reset-check-routed`` on the routed one, which fail on
        release 2.0's netlists, and ``make sram-reset-check-faults``. ``make
        flat-timing``: the assertion's earliest arrival at the SRAM pins
-       after the asserting edge, and the port register's setup and hold to
-       the five enables, at both corners.
+       after the asserting edge, and the synchronized reset's setup and hold
+       to the five enables, at both corners.

@@ -462,10 +462,11 @@ synchronizer takes the assertion of ``rst_n`` through its two stages as well,
 so the core clears at the second or third ``clk`` edge after ``rst_n`` falls,
 and ``clk`` must run during a chip reset. The registers that drive the
 track-state and history SRAMs then change only after a clock edge, and the
-track table's port register, which takes the synchronizer's next state at
-that edge, holds the enables of these five SRAMs low from the next edge until
-the reset ends. A chip reset that meets a table write leaves every track's
-words either all as before the write or all as written. ``spi_cs_n`` high resets only the SPI bit
+enables of these five SRAMs take the synchronized reset itself, so they are
+low from the next edge until the reset ends. A chip reset that meets a table
+write leaves every track's words either all as before the write or all as
+written. The FLL, which drives none of these SRAMs, has a core synchronizer
+of its own that asserts at once. ``spi_cs_n`` high resets only the SPI bit
 counter, the shift register and the MISO output register, so that every
 frame starts with MISO low. The received-frame register and its request
 toggle are cleared by the chip reset alone, and the frame

@@ -80,15 +80,14 @@ puts "paths: $report"
 # Time the core reset's assertion at the track-table SRAMs. The core
 # synchronizer asserts the reset at a clock edge. The registers that it
 # clears must leave the SRAM pins still within that edge's hold time, and the
-# port register must close every SRAM enable before the next edge. Timing
+# reset itself must close every SRAM enable before the next edge. Timing
 # arcs from clear pins are off by default, so they are turned on for the
 # first check alone.
 set reset_failed 0
 if {$mode eq "func"} {
   set stages [get_cells {u_reset_core.stage_2*}]
-  set ports_open [get_cells {u_track_table.ports_open*}]
-  if {[llength $stages] != 1 || [llength $ports_open] != 1} {
-    puts "FAIL: [llength $stages] cells match u_reset_core.stage_2 and [llength $ports_open] u_track_table.ports_open, expected 1 each"
+  if {[llength $stages] != 1} {
+    puts "FAIL: [llength $stages] cells match u_reset_core.stage_2, expected 1"
     exit 1
   }
   set sram_pins {}
@@ -132,13 +131,13 @@ if {$mode eq "func"} {
   }
 
   # SRAM enables closed by the next edge
-  report_checks -from $ports_open -to $enable_pins -path_delay max -format full_clock_expanded -digits 3 >> $report
-  report_checks -from $ports_open -to $enable_pins -path_delay min -format full_clock_expanded -digits 3 >> $report
-  set line_close "SRAM ports closed by the reset $corner:"
+  report_checks -from $stages -to $enable_pins -path_delay max -format full_clock_expanded -digits 3 >> $report
+  report_checks -from $stages -to $enable_pins -path_delay min -format full_clock_expanded -digits 3 >> $report
+  set line_close "SRAM enables closed by the reset $corner:"
   foreach {check delay} {setup max hold min} {
-    set paths [find_timing_paths -from $ports_open -to $enable_pins -path_delay $delay -group_path_count 5 -endpoint_path_count 1]
+    set paths [find_timing_paths -from $stages -to $enable_pins -path_delay $delay -group_path_count 5 -endpoint_path_count 1]
     if {[llength $paths] != 5} {
-      puts "FAIL: [llength $paths] $check paths from the port register to the 5 SRAM enables"
+      puts "FAIL: [llength $paths] $check paths from the core reset synchronizer to the 5 SRAM enables"
       exit 1
     }
     set worst [get_property [lindex $paths 0] slack]

@@ -130,7 +130,7 @@ reason = "read response, written by the core at least 400 ns before the next fra
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "u_regs.sample_reset"]
-reason = "chip reset pin and the sample-path reset bit, each into two-stage reset synchronizers only. The core synchronizer takes both edges of rst_n at clk, so the core registers, those that drive the track-state and history SRAMs among them, clear after a clock edge. The sample-path and lane synchronizers assert at once and release through their stages, and the sample FIFO and lanes that they clear keep nothing across a reset"
+reason = "chip reset pin and the sample-path reset bit, each into two-stage reset synchronizers only. The core synchronizer takes both edges of rst_n at clk, so the core registers, those that drive the track-state and history SRAMs among them, clear after a clock edge. The FLL's own core synchronizer and the sample-path and lane synchronizers assert at once and release through their stages, and the registers that they clear drive none of those SRAMs"
 
 [[crossing]]
 scheme = "other"
