@@ -265,9 +265,9 @@ item                                        flip-flops             source
 ==========================================  =====================  ===========
 lane                                        1,836                  lane run
 lane segments                               459, 459, 459, 459     lane run
-top                                         4,304                  chip run
-top shares                                  1,076                  chip run
-chains                                      2,453                  chip run
+top                                         4,305                  chip run
+top shares                                  1,076 or 1,077         chip run
+chains                                      2,453 or 2,454         chip run
 ==========================================  =====================  ===========
 
 Each lane has one ``trk_clock_gate`` (sg13g2_slgcp_1) at its clock root, with
