@@ -277,12 +277,11 @@ correlator's delay line. Both have ``scan_en`` as their test enable.
 Spare cells
 -----------
 
-The chip's core carries 47 spare cell groups, so that a later fix of the
+The chip's core carries 45 spare cell groups, so that a later fix of the
 top's logic can be made in the metal layers alone. The placement stage
 (``flow/top/place_full.tcl``) sites them after timing repair and before
 the clock tree, and legalizes them with the other cells. The lanes have no
-spare cells. Release 1.1 placed 45 groups in an ECO on the release 1.0
-layout.
+spare cells.
 
 Each group holds two sg13g2_dfrbpq_1 flip-flops, one sg13g2_nand2_1, one
 sg13g2_nor2_1, two sg13g2_inv_1, one sg13g2_mux2_1 and one sg13g2_a21oi_1.
@@ -302,26 +301,26 @@ within 40 um, so that the legalizer keeps the group together.
 ===========================================  ==============
 item                                         value
 ===========================================  ==============
-groups                                       47
-cells                                        423
-cell area                                    7,419.1 um2
-top's logic area (standard cells, no fill)   561,680.2 um2
-share                                        1.32%
-farthest logic cell from a group             216.4 um
+groups                                       45
+cells                                        405
+cell area                                    7,103.4 um2
+top's logic area (standard cells, no fill)   581,036.2 um2
+share                                        1.22%
+farthest logic cell from a group             227.5 um
 ===========================================  ==============
 
 The figures are those of ``make place-top`` (build/pd/elbe_trk/reports/spares.txt)
-in the build of release 2.0's final layout. The share is above the planned
+in the build of release 2.1's final layout. The share is above the planned
 1% because the top's logic is spread over the centre strip, the west strip
-and the channels of the SRAM column, and a reach of about 200 um takes 47
-groups. Each group lies inside one of the circles below. In 45 of the groups
-every cell lies within 50 um of the group's tie cell, and spare_27 and
-spare_42 spread over 52.8 and 50.5 um (``make spare-table``, the Elbe-TRK
+and the channels of the SRAM column, and a reach of about 200 um takes 45
+groups. Each group lies inside one of the circles below. In 43 of the groups
+every cell lies within 50 um of the group's tie cell, and spare_26 and
+spare_32 spread over 54.8 and 52.8 um (``make spare-table``, the Elbe-TRK
 hand-off notes, section Spare cells).
 
 .. image:: img/elbe_trk_spares.png
    :width: 480
-   :alt: core with the lane column in the west, the SRAM column in the east, and the 47 spare groups as red squares with their 200 um circles
+   :alt: core with the lane column in the west, the SRAM column in the east, and the 45 spare groups as red squares with their 200 um circles
 
 Placement results
 -----------------

@@ -13,28 +13,30 @@ you see at the pins and registers is in the Elbe-TRK interface.
 Release
 -------
 
-These notes are for release 2.0, the signed-off design. It keeps release
-1.1's function, pads, outline, floorplan and lane, and cuts the chip's
-power at the sustained workload from 44.81 mW to 24.31 mW: the top's
-register banks that hold on most cycles are clocked through gates, and the
-chip's clock tree is rebuilt around them and balanced after routing
-(Elbe-TRK release notes, section Release 2.0). The SPI port takes no host
-frame until the third core clock edge after a chip reset, which closes an
-erratum of releases 1.0 and 1.1 that was seen only in simulation (the
-release notes give its workaround for those releases). The lane
+These notes are for release 2.1, the signed-off design. It keeps release
+2.0's function, pads, outline, floorplan and lane, and fixes two faults of
+the top's RTL that releases 1.0 to 2.0 share: the scheduler queues its
+late writes instead of dropping a late outcome behind another track's late
+write, and the core reset asserts at a clock edge and closes the enables of
+the track-state and history SRAMs, so that a chip reset that meets a table
+write leaves every track's words whole (Elbe-TRK release notes, section
+Release 2.1). Release 2.0 clocked the top's register banks through gates
+and rebuilt the chip's clock tree around them, and the SPI port takes no
+host frame until the third core clock edge after a chip reset. The lane
 (``trk_lane``) is release 1.0's, byte for byte.
 
-Release 2.0 was built and signed off in the working build and then in one
-``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` after ``make -j2
-handoff-views`` in a fresh clone of its commit with an empty build folder
-(runs/release_2p0.rst). The GDS is written without dates, so the views'
-SHA-256 in ``handoff/MANIFEST`` repeat from a clean build.
+Release 2.1 was built and signed off in one ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` after ``make -j2 handoff-views`` in a fresh clone
+with an empty build folder (runs/release_2p1.rst). The GDS is written
+without dates, so the views' SHA-256 in ``handoff/MANIFEST`` repeat from a
+clean build.
 
 =======================  ==============================================
 item                     value
 =======================  ==============================================
-release 2.0 commit       ``42b7edc``, in full
-                         ``42b7edc8d8e27c92d17ed18af98d3852df82dccf``
+release 2.1 commit       ``2f0edea``, in full
+                         ``2f0edeab0e6f020d7f3604898dd8971f72a23855``
+release 2.0 commit       ``42b7edc8d8e27c92d17ed18af98d3852df82dccf``
 release 1.1 commit       ``9c38930``, with the build inputs of
                          ``70632e8``
 release 1.0 commit       ``87fef87fc1056e7836a382920ce585bf23207bc2``
@@ -46,8 +48,9 @@ tool versions            implementation tools as listed in
                          OpenROAD 26Q2, KLayout 0.30.8, Verilator 5.046
 =======================  ==============================================
 
-Releases 1.0 and 1.1 are rebuilt from a checkout of their commits with the
-same targets (runs/release.rst, runs/release_1p1.rst).
+Releases 1.0, 1.1 and 2.0 are rebuilt from a checkout of their commits with
+the same targets (runs/release.rst, runs/release_1p1.rst,
+runs/release_2p0.rst).
 
 The implementation tools, their versions and the step that each of them
 runs are listed in ``tools/README.rst``.
@@ -90,11 +93,9 @@ the PDK.
 Sign-off state
 --------------
 
-The lane and the chip of release 2.0 pass the sign-off command's release
-bars. The pending list holds two rows of the project's own. The core clock
-skew misses its 0.45 ns budget after three attempts at the tree
-(runs/clock_tree.rst), and the scheduler's dropped late outcome, found after
-the release, is an erratum of release 2.0.
+The lane and the chip of release 2.1 pass the sign-off command's release
+bars. The pending list holds one row of the project's own: the core clock
+skew misses its 0.45 ns budget (runs/clock_tree.rst).
 
 ============================  ======================================  ================================  ==============================
 figure                        release 2.0                             release 1.1                       run (release 2.0)
@@ -123,9 +124,9 @@ are not counted.
 Spare cells
 -----------
 
-The chip's core carries 47 spare cell groups for a later fix in the metal
-layers alone (45 in release 1.1, where an ECO added them). The lanes carry
-none. Each group is named ``spare_N`` (N = 0 to 46) and holds nine cells,
+The chip's core carries 45 spare cell groups for a later fix in the metal
+layers alone. The lanes carry
+none. Each group is named ``spare_N`` (N = 0 to 44) and holds nine cells,
 named ``spare_N_ROLE``:
 
 ========  ================  =========================================
@@ -142,8 +143,8 @@ role      cell              connection
 ``tie``   sg13g2_tielo      drives every input of the group
 ========  ================  =========================================
 
-The 423 cells have 7,419.1 um2 of area, 1.32% of the top's logic, and are
-on no scan chain. Every point of the top's logic lies within 216.4 um of a
+The 405 cells have 7,103.4 um2 of area, 1.22% of the top's logic, and are
+on no scan chain. Every point of the top's logic lies within 227.5 um of a
 group. To use a spare cell, cut its input from the group's tie net and
 connect it in the metal layers; the flip-flops are held in reset until
 their RESET_B is connected. The table gives the span of each group's cell
@@ -154,53 +155,51 @@ its farthest cell. It is written by ``make spare-table``
 ========  ======================  ======================  ===========================
 group     x of cell origins (um)  y of cell origins (um)  farthest cell from tie (um)
 ========  ======================  ======================  ===========================
-spare_0   367.7 to 395.5          529.2 to 536.8          27.8
-spare_1   385.0 to 395.5          888.3 to 899.6          8.1
-spare_2   376.8 to 396.5          1164.2 to 1179.4        21.1
-spare_3   383.0 to 396.0          1462.9 to 1474.2        9.2
-spare_4   367.7 to 396.5          1806.8 to 1814.4        28.8
+spare_0   367.7 to 396.5          491.4 to 499.0          28.8
+spare_1   377.3 to 396.5          888.3 to 903.4          19.6
+spare_2   385.0 to 396.0          1145.3 to 1164.2        12.0
+spare_3   385.0 to 395.5          1387.3 to 1398.6        8.1
+spare_4   367.7 to 396.5          1787.9 to 1799.3        29.3
 spare_5   367.7 to 395.5          2048.8 to 2056.3        27.8
 spare_6   888.0 to 927.4          514.1 to 514.1          39.4
-spare_7   945.6 to 990.7          808.9 to 816.5          43.2
-spare_8   948.0 to 987.4          1171.8 to 1171.8        39.4
-spare_9   904.8 to 947.5          1508.2 to 1515.8        40.8
-spare_10  907.7 to 947.0          1772.8 to 1772.8        39.4
+spare_7   928.8 to 963.4          824.0 to 835.4          34.8
+spare_8   948.0 to 987.4          1152.9 to 1152.9        39.4
+spare_9   890.4 to 938.4          1466.6 to 1474.2        48.6
+spare_10  907.7 to 947.0          1731.2 to 1731.2        39.4
 spare_11  888.0 to 927.4          2094.1 to 2094.1        39.4
-spare_12  1167.8 to 1207.2        551.9 to 551.9          39.4
-spare_13  1128.0 to 1169.8        790.0 to 801.4          41.8
-spare_14  1147.7 to 1187.0        1171.8 to 1175.6        39.5
-spare_15  1167.4 to 1207.2        1474.2 to 1478.0        40.0
-spare_16  1129.0 to 1166.9        1727.5 to 1738.8        38.1
-spare_17  1267.7 to 1307.0        2033.6 to 2033.6        39.4
-spare_18  1507.7 to 1547.0        533.0 to 533.0          39.4
-spare_19  1525.4 to 1567.2        869.4 to 877.0          41.9
-spare_20  1428.0 to 1467.4        1190.7 to 1198.3        40.1
-spare_21  1425.6 to 1467.8        1447.7 to 1455.3        32.6
-spare_22  1503.4 to 1546.6        1746.4 to 1757.7        40.5
+spare_12  1128.0 to 1167.4        612.4 to 612.4          39.4
+spare_13  1167.8 to 1207.7        808.9 to 820.3          39.8
+spare_14  1128.0 to 1167.4        1168.0 to 1175.6        39.5
+spare_15  1086.7 to 1126.6        1508.2 to 1515.8        38.1
+spare_16  1167.8 to 1206.2        1750.1 to 1753.9        38.6
+spare_17  1227.8 to 1267.2        2014.7 to 2014.7        39.4
+spare_18  1428.0 to 1467.4        533.0 to 533.0          39.4
+spare_19  1468.3 to 1506.2        869.4 to 880.7          39.6
+spare_20  1480.3 to 1513.9        1179.4 to 1202.0        26.1
+spare_21  1447.7 to 1490.9        1391.0 to 1394.8        43.2
+spare_22  1447.7 to 1487.0        1750.1 to 1753.9        39.5
 spare_23  1488.0 to 1527.4        1973.2 to 1973.2        39.4
-spare_24  1767.8 to 1807.2        491.4 to 491.4          39.4
-spare_25  1788.0 to 1829.8        869.4 to 877.0          42.4
-spare_26  1806.2 to 1852.8        1137.8 to 1152.9        46.7
-spare_27  1803.8 to 1856.6        1496.9 to 1504.4        52.8
-spare_28  1807.7 to 1847.0        1753.9 to 1753.9        39.4
-spare_29  1827.8 to 1867.2        1973.2 to 1973.2        39.4
-spare_30  2088.0 to 2114.4        548.1 to 555.7          26.4
-spare_31  2028.0 to 2067.4        873.2 to 873.2          39.4
-spare_32  2047.7 to 2087.0        1130.2 to 1137.8        39.5
-spare_33  2069.8 to 2107.2        1496.9 to 1500.7        34.1
+spare_24  1767.8 to 1807.2        533.0 to 533.0          39.4
+spare_25  1788.0 to 1827.4        873.2 to 873.2          39.4
+spare_26  1841.8 to 1896.0        1134.0 to 1152.9        54.8
+spare_27  1805.8 to 1849.0        1496.9 to 1504.4        40.8
+spare_28  1827.8 to 1867.2        1731.2 to 1731.2        39.4
+spare_29  1807.7 to 1847.0        1973.2 to 1973.2        39.4
+spare_30  2088.0 to 2114.4        570.8 to 578.3          26.4
+spare_31  2047.7 to 2087.0        873.2 to 873.2          39.4
+spare_32  2022.2 to 2075.0        1152.9 to 1152.9        52.8
+spare_33  2067.8 to 2106.7        1496.9 to 1500.7        39.1
 spare_34  2047.7 to 2087.0        1772.8 to 1772.8        39.4
 spare_35  2047.7 to 2087.0        1973.2 to 1973.2        39.4
-spare_36  687.8 to 727.2          952.6 to 952.6          39.4
-spare_37  667.7 to 707.0          1527.1 to 1527.1        39.4
-spare_38  1287.8 to 1324.8        971.5 to 975.2          37.2
-spare_39  1668.0 to 1707.4        691.7 to 691.7          39.4
-spare_40  1649.3 to 1689.6        1334.3 to 1338.1        36.5
-spare_41  1908.0 to 1947.4        672.8 to 672.8          39.4
-spare_42  1603.2 to 1653.1        1557.4 to 1572.5        50.5
-spare_43  1327.7 to 1367.0        672.8 to 672.8          39.4
-spare_44  1248.0 to 1286.9        1330.6 to 1341.9        39.1
-spare_45  1027.7 to 1067.0        374.2 to 374.2          39.4
-spare_46  1626.2 to 1667.0        1077.3 to 1081.1        41.0
+spare_36  648.0 to 687.4          1527.1 to 1527.1        39.4
+spare_37  687.8 to 727.2          952.6 to 952.6          39.4
+spare_38  1188.0 to 1227.4        374.2 to 374.2          39.4
+spare_39  1621.9 to 1669.9        1561.1 to 1572.5        48.1
+spare_40  1608.0 to 1650.7        1330.6 to 1334.3        42.9
+spare_41  1608.0 to 1646.9        1107.5 to 1118.9        39.1
+spare_42  1248.0 to 1287.4        1349.5 to 1357.0        39.4
+spare_43  1287.8 to 1324.8        971.5 to 975.2          37.0
+spare_44  1608.0 to 1647.4        672.8 to 672.8          39.4
 ========  ======================  ======================  ===========================
 
 The placement of the groups is described, with a picture, in the Elbe-TRK
@@ -239,9 +238,9 @@ turn and then through its share of the top's flip-flops.
 item                        flip-flops
 ==========================  ======================
 lane segment                459
-top share of a chain        1,018 or 1,019
-chain                       2,395 or 2,396
-all chains                  9,583
+top share of a chain        1,076 or 1,077
+chain                       2,453 or 2,454
+all chains                  9,813
 ==========================  ======================
 
 ``make scan-flush`` shifts a pattern through every chain of the routed
@@ -445,8 +444,8 @@ Each of these is written down where it is measured.
 * Write ``FLL_CFG`` only while no lane is loaded: the RTL reads it at every
   dump, the reference model at a lane's load (Elbe-TRK specification,
   section Frequency-locked loop).
-* The spare cells take 1.32% of the top's logic against the planned 1%,
-  two of the 47 groups lie more than 50 um from their tie cell, and the
+* The spare cells take 1.22% of the top's logic against the planned 1%,
+  two of the 45 groups lie more than 50 um from their tie cell, and the
   lane has none.
 * The core clock skew across the levels is 0.639 ns against 0.45 ns after
   three attempts at the tree (runs/clock_tree.rst).
@@ -455,11 +454,6 @@ Each of these is written down where it is measured.
   wrap are reached by the project's own predictor and scheduler unit
   testbenches and by the ``gaps`` and ``wrap`` chip runs, not by the twelve
   sign-off runs (Elbe-TRK testbenches).
-* The scheduler drops a late outcome read right behind another track's late
-  write, so that track is counted one scan late, and a burst can be lost
-  after the host writes a track state whose ``next`` has passed. Never write
-  such a state, and keep valid tracks that can fall late together 4 or more
-  indices apart (Elbe-TRK release notes, erratum of release 2.0).
 * Mutants that no test at the pins can show are explained in
   tb/README.rst.
 * The sign-off's RTL check rests 206 of its 14,993 compare points (the

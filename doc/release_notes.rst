@@ -1,6 +1,91 @@
 Elbe-TRK release notes
 ======================
 
+Release 2.1
+-----------
+
+=======================  ======================================================
+item                     value
+=======================  ======================================================
+commit                   ``@@SHORT@@``, in full
+                         ``@@FULL@@``
+change                   the scheduler queues up to four late writes; the
+                         core reset asserts at a clock edge and closes the
+                         track-state and history SRAMs; the ECO stage
+                         repairs setup on the routed chip
+function                 release 2.0's, with the two fixes below
+lane                     unchanged: its GDS, LEF and Liberty have release
+                         1.0's SHA-256 (``handoff/MANIFEST``)
+power at the workload    22.66 mW, against 24.31 mW for release 2.0
+release run              ``make -j2 handoff-views``, then ``make signoff
+                         THREADS=8 SIGNOFF_FLAGS=--release`` in one command,
+                         in a fresh clone with an empty build folder
+                         (runs/release_2p1.rst)
+=======================  ======================================================
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+In releases 1.0 to 2.0 the scheduler dropped a late evaluation that came
+while another track's late write was still requested. The track was
+counted and advanced one scan (154 samples) or more later, and a track set
+valid with its burst already past, right behind a track that stayed late,
+never ran its burst. Late writes now wait in a queue of four and are written
+in order (Elbe-TRK specification, section Scheduler, and design review,
+finding 26). The queue adds 224 flip-flops behind four clock gates.
+
+In the same releases the core reset cleared the registers that drive the
+enable, write, address and data pins of the three track-state and two
+history SRAMs at once from ``rst_n``. A chip reset near the clock edge of a
+table write could then change those pins inside the SRAMs' setup and hold
+window, so that an SRAM wrote part of a word or wrote a track's state into
+track 0 (finding 27). The core synchronizer now takes both edges of
+``rst_n`` at ``clk``, and the five SRAM enables take the synchronized reset,
+so a table write that a reset meets is either done in full or not started.
+The core takes the chip reset at the second or third ``clk`` edge after
+``rst_n`` falls, so ``clk`` must run during every chip reset, as the
+hand-off notes' power-up steps already required. The FLL, which drives none
+of these SRAMs, keeps a synchronizer that asserts at once
+(runs/sram_reset.rst).
+
+The ECO stage repairs setup on the routed chip's extraction and routes the
+changed nets again before it adds the scan enable's delay cells, because
+routing the changes of the routing stage's own repair again had left the
+first layout at -0.122 ns (runs/route_2p1.rst).
+
+The interface and the specification now also state twelve points that
+release 2.0's documents left open, among them the SPI response after a
+write frame and after a chip reset, the bits outside a register's fields,
+the record's 1PPS field before the first edge, the outcome of a host command
+that meets the scan's visit, and the bound of the write-back time. None of
+them changes the function.
+
+Runs
+~~~~
+
+@@RUNS@@
+
+What 2.1 closes
+~~~~~~~~~~~~~~~
+
+* Every late evaluation is counted and written. ``make unit-scheduler``
+  compares every evaluation and late write with the reference model, four
+  late writes waiting at once among them, and passes with no list of known
+  misses. The chip bench run ``late_behind_late`` (run with ``in_flight``)
+  sets a track valid behind a late one at eight index pairs, and the
+  sign-off fault ``late_dropped_behind_late`` puts release 2.0's guard back
+  and is caught.
+* Every register that drives a pin of the five table SRAMs clears from the
+  synchronized core reset (``make sram-reset-check``, in CI, and ``make
+  sram-reset-check-routed``), and ``make flat-timing`` holds the reset's
+  earliest arrival at the SRAM pins and the closing of their enables at
+  both corners.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+@@OPEN@@
+
 Release 2.0
 -----------
 
@@ -131,61 +216,10 @@ What stays open
   track 0.21 s apart. The project's own predictor unit testbench and the
   ``gaps`` run, added after the release, catch its change (Elbe-TRK
   testbenches, section Surviving mutants of the gated RTL).
-* The scheduler drops a late outcome behind another track's late write
-  (erratum of release 2.0 below).
 * The reset tests from random start states caught a missing reset term in
   1 of 16 runs only (design review, finding 16).
 * The open items of release 1.1 below that 2.0 does not name as closed stay
   open.
-
-Tests added after the release
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-After release 2.0 the project added unit testbenches of the predictor and
-the scheduler, which compare them with the reference model at every step,
-and two chip runs: ``gaps``, 2.5 s of sample time from reset with gaps of
-0.3 s and 1.8 s, and ``wrap``, across the 2^32 wrap of the sample time with
-the counter preset after reset. The RTL and the layout are release 2.0's.
-The predictor matched the model in 10,099 loads and write-backs, both chip
-runs matched it in every record and loaded every burst within 64 Hz of its
-carrier, and the scheduler departs from it in the erratum below
-(runs/unit_benches.rst). These runs are in ``make ci`` and ``make checks``,
-and ``make checks`` passed 10 of 10 steps with ``gaps`` on the release
-layout. ``make signoff`` was not run again in full with them, and the
-release run of runs/release_2p0.rst did not include them.
-
-Erratum of release 2.0: late outcome behind a late write
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The scheduler unit testbench, added after the release, found that a late
-evaluation is dropped while the late write of another track is still
-requested (design review, finding 26). The specification (section Scheduler)
-counts every late visit as a miss and advances ``next``. In release 2.0 the
-track read in the cycle after a late track, which is the next index when
-that one is valid, is neither counted nor advanced. When the late write is
-held off by a burst's write-back or a slot start, tracks 2 and 3 indices on
-can be dropped as well. The bench measured 51 mismatches, all at its late
-cases, over 55,705 evaluations and 9,684 host reads (runs/unit_benches.rst).
-Releases 1.0 and 1.1 have the same guard and the same table grants. The
-bench was not run on their RTL, whose units lack the ``scan_en`` port.
-
-Effect on your host. The dropped track is found late again at the next
-scan, one scan period (256 core cycles, 154 samples) later, and is then
-counted and advanced with the same ``next`` that the specification gives.
-Behind a neighbour that is N intervals late it waits N scans. Until then
-MISSED lacks its count and a read of the track shows ``next`` not advanced.
-IRQ_STATUS[1] is set in the same scan by the neighbour's miss. A burst is
-lost only when the track's next burst lies from 218 to 63 + 154 (N + 1)
-samples ahead at the first visit, and then the specification starts it and
-the chip counts it as missed. A track that falls late by itself, because
-every lane was busy or the scheduler was disabled, lies far outside that
-window, so the loss needs a track state written with ``next`` already past.
-
-Workaround. Never write a track state whose ``next`` has passed. To lose no
-count at all, keep valid tracks that can fall late in the same scan at least
-4 indices apart, counted across the wrap from 255 to 0, which leaves 64 such
-tracks. The bench showed tracks 4 indices apart counted with the late write
-held 0 to 3 cycles.
 
 Erratum for releases 1.0 and 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
