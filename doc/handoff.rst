@@ -97,24 +97,26 @@ The lane and the chip of release 2.1 pass the sign-off command's release
 bars. The pending list holds one row of the project's own: the core clock
 skew misses its 0.45 ns budget (runs/clock_tree.rst).
 
-============================  ======================================  ================================  ==============================
-figure                        release 2.0                             release 1.1                       run (release 2.0)
-============================  ======================================  ================================  ==============================
-lane, release sign-off        SIGNOFF PASS                            SIGNOFF PASS, 29 checks           release 2.0 run
-chip, release sign-off        SIGNOFF PASS                            SIGNOFF PASS, 34 checks (ECO)     release 2.0 run
-setup slack, core clock       lane +1.028 ns, chip +0.278 ns          lane +1.028 ns, chip +0.178 ns    both sign-offs
-hold slack, fast corner       lane +0.050 ns, chip +0.095 ns          lane +0.050 ns, chip +0.069 ns    both sign-offs
-flat timing, all levels       setup +0.276 ns, hold +0.095 ns         setup +0.177 ns, hold +0.070 ns   ``make checks``
-clock gating checks           setup +0.559 ns, hold +0.299 ns         no gate at the top                ``make gating-paths``
-core clock skew, all levels   0.639 ns (budget 0.45 ns, pending)      0.657 ns                          ``make checks`` (clock report)
-DRC and LVS                   clean at both levels                    clean at both levels              both sign-offs
-stricter antenna deck         no marker in 31 rules                   no marker in 31 rules             ``make antenna-strict``
-power, workload, typical      chip 24.31 mW, each lane 3.849 mW       chip 44.81 mW, each lane 3.886    both sign-offs
-static IR drop, both levels   0.16% VDD, 0.18% VSS                    0.27% VDD, 0.28% VSS              ``make checks``
-============================  ======================================  ================================  ==============================
+===========================  ====================================  =================================  ==============================
+figure                       release 2.1                           release 2.0                        run (release 2.1)
+===========================  ====================================  =================================  ==============================
+lane, release sign-off       SIGNOFF PASS, 29 checks               SIGNOFF PASS, 29 checks            release run
+chip, release sign-off       SIGNOFF PASS, 33 checks               SIGNOFF PASS, 33 checks            release run
+setup slack, core clock      lane +1.028 ns, chip +0.232 ns        lane +1.028 ns, chip +0.278 ns     both sign-offs
+hold slack, fast corner      lane +0.050 ns, chip +0.090 ns        lane +0.050 ns, chip +0.095 ns     both sign-offs
+flat timing, all levels      setup +0.232 ns, hold +0.092 ns       setup +0.276 ns, hold +0.095 ns    ``make checks``
+reset at the table SRAMs     enables closed, setup +2.172 ns;      not timed, cleared at once         ``make checks`` (flat timing)
+                             earliest change hold +0.870 ns
+clock gating checks          setup +0.578 ns, hold +0.324 ns       setup +0.559 ns, hold +0.299 ns    ``make gating-paths``
+core clock skew, all levels  0.607 ns (budget 0.45 ns, pending)    0.639 ns                           ``make checks`` (clock report)
+DRC and LVS                  clean at both levels                  clean at both levels               both sign-offs
+stricter antenna deck        no marker in 31 rules                 no marker in 31 rules              ``make antenna-strict``
+power, workload, typical     chip 22.66 mW, each lane 3.849 mW     chip 24.31 mW, each lane 3.849 mW  both sign-offs
+static IR drop, both levels  0.15% VDD, 0.17% VSS                  0.16% VDD, 0.18% VSS               ``make checks``
+===========================  ====================================  =================================  ==============================
 
-Release 1.0's figures are in the Elbe-TRK release notes; runs/eco.rst sets
-1.0 and 1.1 side by side.
+The figures of releases 1.0 and 1.1 are in the Elbe-TRK release notes;
+runs/eco.rst sets 1.0 and 1.1 side by side.
 
 Note that the chip's DRC treats the lane, the SRAMs, the pad cells and the
 bond pads as black boxes. The lane is checked in its own run, and 747
@@ -298,22 +300,20 @@ of each interface.
 =========================  ==============================================  ========================
 interface                  board timing                                    tightest flat slack
 =========================  ==============================================  ========================
-sample bus                 1.0 ns min, 5.0 ns max after ``samp_clk`` rise  setup, slow +1.511 ns
-SPI inputs                 20 ns max after ``spi_sclk`` rise, 0 ns min     hold, fast +0.764 ns
-SPI output (``spi_miso``)  valid 25 ns before the sampling ``spi_sclk``    hold, fast +2.264 ns
+sample bus                 1.0 ns min, 5.0 ns max after ``samp_clk`` rise  setup, slow +1.944 ns
+SPI inputs                 20 ns max after ``spi_sclk`` rise, 0 ns min     hold, fast +0.470 ns
+SPI output (``spi_miso``)  valid 25 ns before the sampling ``spi_sclk``    hold, fast +2.292 ns
                            rise, 0 ns min
-``irq``, ``status[1:0]``   asynchronous, 20 ns from register to pad        max, slow +14.222 ns
+``irq``, ``status[1:0]``   asynchronous, 20 ns from register to pad        max, slow +12.786 ns
 scan inputs                10 ns max, 0 ns min after ``clk`` rise          ``scan_in`` hold, fast
-                                                                           +0.626 ns
-scan outputs               valid 10 ns before ``clk`` rise, 0 ns min       hold, fast +2.870 ns
+                                                                           +0.654 ns
+scan outputs               valid 10 ns before ``clk`` rise, 0 ns min       hold, fast +2.796 ns
 ``rst_n``, ``pps``         asynchronous, through synchronizers             not timed
 =========================  ==============================================  ========================
 
-The flat slacks are those of ``make checks`` on release 2.0's layout (its
-table in doc/interface_timing.rst). Against release 1.1, the hold slack of
-``scan_en`` rose from +0.161 to +0.714 ns, because the shift-mode hold
-repair now times it, and the sample bus's setup slack fell from +3.910 to
-+1.511 ns; every row meets its budget. Every output pad is
+The flat slacks are those of ``make checks`` in the release run of release
+2.1 (its table in doc/interface_timing.rst), and every row meets its budget.
+The hold slack of ``scan_en`` in shift is +0.744 ns. Every output pad is
 sg13g2_IOPadOut16mA, whose rising delay into 10 pF is 4.46 ns at the slow
 corner. The pads are timed with the kit's I/O Liberty at 3.0 V (slow) and
 3.6 V (fast) on ``IOVDD``.
@@ -330,28 +330,29 @@ supply pad at its core-side supply pin, 70 um of TopMetal1 at the
 technology LEF's 15 mA/um, which gives 1,050 mA. The currents below come
 from the sign-off power solver at the typical corner (1.20 V) with the
 workload's activity, in the sign-off runs of the release 1.0 chip, of the
-release 1.1 ECO and of release 2.0's chip on the working build, and were
+release 1.1 ECO, of release 2.0's chip on the working build and of the
+release run of release 2.1, and were
 read by ``scripts/current_density.py`` as ``make current-density`` (``make
 checks``) runs it.
 
-=====  ========  ===============  =================  =================  =================  ===========
-pad    supply    instance         release 1.0 (mA)   release 1.1 (mA)   release 2.0 (mA)   rating (mA)
-=====  ========  ===============  =================  =================  =================  ===========
-15     VDD       u_pad_vdd_0      10.65              8.74               5.20               1,050
-16     VSS       u_pad_vss_0      7.07               5.24               3.22               1,050
-23     VSS       u_pad_vss_1      4.68               9.53               4.99               1,050
-24     VDD       u_pad_vdd_1      4.47               7.27               3.76               1,050
-40     VSS       u_pad_vss_2      13.02              5.70               2.93               1,050
-41     VDD       u_pad_vdd_2      13.65              6.64               3.34               1,050
-42     VSS       u_pad_vss_3      7.19               1.74               0.87               1,050
-43     VDD       u_pad_vdd_3      3.65               3.09               1.55               1,050
-44     VSS       u_pad_vss_4      0.91               4.48               2.23               1,050
-45     VDD       u_pad_vdd_4      0.06               2.45               1.23               1,050
-48     VDD       u_pad_vdd_5      0.04               2.87               1.47               1,050
-49     VSS       u_pad_vss_5      0.07               4.53               2.35               1,050
-51     VSS       u_pad_vss_6      4.52               7.08               4.12               1,050
-52     VDD       u_pad_vdd_6      5.02               6.32               3.68               1,050
-=====  ========  ===============  =================  =================  =================  ===========
+=====  ========  ===============  =================  =================  =================  =================  ===========
+pad    supply    instance         release 1.0 (mA)   release 1.1 (mA)   release 2.0 (mA)   release 2.1 (mA)   rating (mA)
+=====  ========  ===============  =================  =================  =================  =================  ===========
+15     VDD       u_pad_vdd_0      10.65              8.74               5.20               5.00               1,050
+16     VSS       u_pad_vss_0      7.07               5.24               3.22               3.11               1,050
+23     VSS       u_pad_vss_1      4.68               9.53               4.99               4.69               1,050
+24     VDD       u_pad_vdd_1      4.47               7.27               3.76               3.51               1,050
+40     VSS       u_pad_vss_2      13.02              5.70               2.93               2.63               1,050
+41     VDD       u_pad_vdd_2      13.65              6.64               3.34               3.02               1,050
+42     VSS       u_pad_vss_3      7.19               1.74               0.87               0.80               1,050
+43     VDD       u_pad_vdd_3      3.65               3.09               1.55               1.41               1,050
+44     VSS       u_pad_vss_4      0.91               4.48               2.23               2.06               1,050
+45     VDD       u_pad_vdd_4      0.06               2.45               1.23               1.13               1,050
+48     VDD       u_pad_vdd_5      0.04               2.87               1.47               1.36               1,050
+49     VSS       u_pad_vss_5      0.07               4.53               2.35               2.18               1,050
+51     VSS       u_pad_vss_6      4.52               7.08               4.12               3.84               1,050
+52     VDD       u_pad_vdd_6      5.02               6.32               3.68               3.44               1,050
+=====  ========  ===============  =================  =================  =================  =================  ===========
 
 In release 1.0, pads 45, 48 and 49 carried less than 0.1 mA each, because
 that layout joins the core ring to the pad cells' supply rails on the east
@@ -362,9 +363,10 @@ row (runs/supply_pads.rst). The release 1.1 ECO adds a strap from the core
 ring to each of the 11 core supply pads of the north and south rows, and
 release 2.0's chip flow places the same straps. In release 1.1 every core
 pad carried 1.7 to 9.5 mA; release 2.0, which draws about half the current,
-puts 0.9 to 5.2 mA on each, and the static drop over both levels is 0.16%
-on ``VDD`` and 0.18% on ``VSS`` (0.27% and 0.28% in 1.1). Every pad stays
-far below its rating.
+puts 0.9 to 5.2 mA on each, and release 2.1 0.8 to 5.0 mA. The static drop
+over both levels is 0.15% on ``VDD`` and 0.17% on ``VSS`` in release 2.1
+(0.16% and 0.18% in 2.0, 0.27% and 0.28% in 1.1). Every pad stays far below
+its rating.
 
 The I/O supply pads are not in the power solver's model. The table below
 gives the current of each I/O pair from ``make io-supply``

@@ -7,8 +7,8 @@ Release 2.1
 =======================  ======================================================
 item                     value
 =======================  ======================================================
-commit                   ``@@SHORT@@``, in full
-                         ``@@FULL@@``
+commit                   ``2f0edea``, in full
+                         ``2f0edeab0e6f020d7f3604898dd8971f72a23855``
 change                   the scheduler queues up to four late writes; the
                          core reset asserts at a clock edge and closes the
                          track-state and history SRAMs; the ECO stage
@@ -63,7 +63,35 @@ them changes the function.
 Runs
 ~~~~
 
-@@RUNS@@
+==================================  ===================================================
+run                                 result
+==================================  ===================================================
+release run, lane, release bars     ``SIGNOFF PASS trk_lane: 29 passed``; faults 4 of
+                                    4, record 17 of 17
+release run, chip, release bars     ``SIGNOFF PASS elbe_trk: 33 passed``; rebuilt 10 of
+                                    10, levels, goals 6 of 6, faults 13 of 13, record
+                                    19 of 19; setup +0.232 ns, hold +0.090 ns,
+                                    22.66 mW
+release run, ``make checks``        11 passed, 0 failed: ``gaps`` with 26 records
+                                    equal, 192 reset runs over 48 seeds, the SRAM
+                                    reset check on the routed chip, scan flush, flat
+                                    timing +0.232 / +0.092 ns with the reset at the
+                                    table SRAMs, 46 of 46 interface rows, skew
+                                    0.607 ns, utilization 57.0%, current density, IR
+                                    drop 0.15% / 0.17%
+release run, stricter antenna deck  ``ANTENNA PASS``, no marker in 31 rules
+release run, ``make handoff``       ``MANIFEST`` equal to the committed one (14 files)
+release run, gating paths           setup +0.578 ns (slow), hold +0.324 ns (fast), both
+                                    modes (``make gating-paths``)
+unit testbenches                    scheduler: 55,714 evaluations and 19,253 late writes
+                                    equal to the model, 6 of 6 fault patches caught;
+                                    predictor: 10,099 loads and write-backs equal
+                                    (runs/scheduler_queue.rst)
+chip bench, ``late_behind_late``    8 of 8 index pairs pass; every pair fails on
+                                    release 2.0's scheduler (runs/late_behind_late.rst)
+CI (``make ci``, empty HOME, the    19 passed, 0 failed in 22 minutes at ``b74ec3d``,
+lock beside the clone)              whose build inputs are the release commit's
+==================================  ===================================================
 
 What 2.1 closes
 ~~~~~~~~~~~~~~~
@@ -84,7 +112,19 @@ What 2.1 closes
 What stays open
 ~~~~~~~~~~~~~~~
 
-@@OPEN@@
+* The core clock skew over all levels at the slow corner with derates is
+  0.607 ns against the budget of 0.45 ns (release 2.0: 0.639 ns), with
+  release 2.0's tree flow. It is the one row of ``signoff/pending``.
+* The argument that a chip reset leaves every table write whole rests on
+  the structure check, the sign-off's equivalence of the netlist with the
+  RTL and the timing of the reset's assertion. No simulation with delays
+  drives ``rst_n`` across the edge of a table write.
+* The mutant of bit 11 of a history time offset survives the sign-off's
+  mutant check, because none of the twelve sign-off runs has bursts of one
+  track 0.21 s apart. The predictor unit testbench and the ``gaps`` run
+  catch its change.
+* The open items of releases 2.0 and 1.1 below that 2.1 does not name as
+  closed stay open.
 
 Release 2.0
 -----------

@@ -500,8 +500,8 @@ once per decimated sample, so its 1,152 flip-flops need no hold multiplexers.
 Its test enable is ``scan_en`` too. Synthesis infers no further clock gates.
 
 From release 2.0 on, the top's register banks that hold on most cycles are
-clocked through ``trk_clock_gate`` instances written in the RTL, 76 in all,
-ahead of 3,616 of the top's 4,078 flip-flops. A gate's enable is its bank's
+clocked through ``trk_clock_gate`` instances written in the RTL, 79 in all
+in release 2.1, ahead of 3,832 of the top's 4,305 flip-flops. A gate's enable is its bank's
 whole load condition, including every synchronous clear of the bank (such as
 the sample-path reset for the FLL's per-lane words), and the reset of its
 clock domain, so that a bank whose reset synchronizer output starts low takes
@@ -530,7 +530,8 @@ and correction words
 FLL previous dump, one a lane                   96           that lane's phasor, or the sample-path reset    clk         0.24%
 scheduler track-valid vector                    256          host valid set or clear                        clk         0.016%
 scheduler scan read and evaluation words        93           scan read granted, read returned               clk         1.14%
-scheduler late write and commit words           107          late start, slot start, that lane's start      clk         0.009 to 0.022%
+scheduler late writes, commit and owner words   323          that entry's late start, slot start, that      clk         0.009 to 0.022%
+                                                             lane's start
 track table state and history read words        288          state read, history read                       clk         1.16%, 0.022%
 track table command track                       8            command accepted                               clk         0.020%
 registers, configuration words, 11 banks        154          write of that address                          clk         0.010%

@@ -63,3 +63,11 @@ scheduler_queue_r20,scheduler unit testbench on release 2.0's scheduler: 94 mism
 scheduler_queue,scheduler unit testbench on the queued late writes: BENCH PASS with 55714 evaluations and 19253 late writes equal to the model (runs/scheduler_queue.rst),,,,,,,
 scheduler_queue_faults,scheduler unit faults on the queued late writes: 6 of 6 patches caught (runs/scheduler_queue.rst),,,,,,,
 late_behind_late,chip bench run late_behind_late: 8 of 8 pairs pass on the queued scheduler and every pair fails on release 2.0 (runs/late_behind_late.rst),,,,,,,
+sram_reset_r20,release 2.0 netlists fail the SRAM reset check; reset assertion timed at the SRAM pins -4.356 ns setup (runs/sram_reset.rst),,,,,,,
+route_2p1_first,routed with the late write queue (router extraction),-0.122,,0.129,,0,,
+route_2p1_eco_setup,ECO stage with setup repair (router extraction),0.010,,0.132,,0,,
+route_2p1,release 2.1 RTL routed with the ECO stage (router extraction),0.226,,0.138,,0,,
+release_2p1_lane,release run sign-off SIGNOFF PASS,1.028,,0.050,,0,184546,7452
+release_2p1_chip,release run sign-off SIGNOFF PASS (22.66 mW),0.232,,0.090,,0,593713,23608
+release_2p1_checks,release run make checks 11 passed 0 failed; skew 0.607 ns,0.232,,0.092,,,,
+ci_2p1,make ci with an empty HOME: 19 passed 0 failed in 22 min,,,,,,,
