@@ -379,7 +379,7 @@ and are the same in ``IOVDD`` and ``IOVSS``. Peaks are at the fast corner
 ======  =====  =======================  =============  ==============  ==========  ===============  ===============
 pads    side   outputs fed              workload (uA)  SPI bound (uA)  shift (uA)  peak IOVDD (mA)  peak IOVSS (mA)
 ======  =====  =======================  =============  ==============  ==========  ===============  ===============
-33, 32  east   scan_out[3:0], spi_miso  18.50          377.7           1171        83.2             89.2
+33, 32  east   scan_out[3:0], spi_miso  21.18          380.4           1171        83.2             89.2
 36, 37  east   irq, status[1:0]         0.03           0.0             702         49.9             53.5
 47, 46  north  none                     0.00           0.0             0           0.0              0.0
 56, 55  north  none                     0.00           0.0             0           0.0              0.0
@@ -396,9 +396,10 @@ The table rests on the following assumptions.
   cell's own internal energy from ``IOVDD``, which the kit's Liberty gives
   at 10 pF as 6.0 pJ rising and 8.7 pJ falling. Together that is 18.7 uA
   for a million toggles a second.
-* Workload takes the rates of the workload test (``spi_miso`` 0.82 million
-  toggles a second, ``scan_out[0]`` 0.15 million, ``status`` about 1,700
-  together, ``irq`` none). SPI bound has ``spi_miso`` toggle at every cycle
+* Workload takes the rates of the workload test in the release run of
+  release 2.1 (``spi_miso`` 0.82 million toggles a second, ``scan_out[0]``
+  and ``scan_out[1]`` 0.14 and 0.15 million, ``scan_out[2]`` 0.014 million,
+  ``status`` about 1,700 together, ``irq`` none). SPI bound has ``spi_miso`` toggle at every cycle
   of the 20 MHz SPI clock and keeps the others. Shift has every output
   toggle at half the edges of the 25 MHz shift clock, because ``irq``,
   ``status`` and ``spi_miso`` also come from scan flip-flops.
@@ -466,5 +467,9 @@ Each of these is written down where it is measured.
   none.
 * No capture patterns exist for the scan chains, and the SRAMs have no
   test access of their own.
+* The table of cells and area per unit below counts release 1.0's
+  netlists. ``make unit-area`` stops at the clock gate copies and leaf
+  buffers that the clock step adds since release 2.0, whose names carry no
+  unit, and was not run on release 2.1.
 
 .. include:: unit_area.rst

@@ -302,16 +302,16 @@ edge and is timed against the next ``clk`` edge, which adds nothing.
 =================================================  ===========  ==============
 step                                               slow corner  sign-off bound
 =================================================  ===========  ==============
-``rst_n`` pin to the synchronizer, with recovery   2.91 ns      7.518 ns
+``rst_n`` pin to the synchronizer, with setup      2.53 ns      7.518 ns
 first ``clk`` edge at the synchronizer             7.518 ns     7.518 ns
 second stage                                       7.518 ns     7.518 ns
-synchronizer to the SPI frame register, with       1.46 ns      7.518 ns
+synchronizer to the SPI frame register, with       1.59 ns      7.518 ns
 recovery
-release complete                                   19.4 ns      30.1 ns
+release complete                                   19.2 ns      30.1 ns
 =================================================  ===========  ==============
 
-The slow-corner delays were read with OpenROAD from the routed database and
-slow-corner parasitics of the chip's last whole sign-off run. The bounds are
+The slow-corner delays are those that ``make flat-timing`` prints on the
+slow-corner parasitics of the release run of release 2.1. The bounds are
 the one-cycle limits that sign-off timing holds on the two paths. With
 ``spi_cs_n`` falling 50 ns after ``rst_n`` rises, at most 20 ns after an SCLK
 rise, the first rising SCLK edge of the frame comes 30 ns later, at 80 ns or
