@@ -71,3 +71,4 @@ release_2p1_lane,release run sign-off SIGNOFF PASS,1.028,,0.050,,0,184546,7452
 release_2p1_chip,release run sign-off SIGNOFF PASS (22.66 mW),0.232,,0.090,,0,593713,23608
 release_2p1_checks,release run make checks 11 passed 0 failed; skew 0.607 ns,0.232,,0.092,,,,
 ci_2p1,make ci with an empty HOME: 19 passed 0 failed in 22 min,,,,,,,
+ci_2p1_final,make ci with an empty HOME at c6afcdc: 19 passed 0 failed in 25 min,,,,,,,
