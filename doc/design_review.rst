@@ -340,8 +340,9 @@ from a failing run of the reset tests from random start states.
      - Budget 0.45 ns, routed and extracted with the gates. Each gate stands
        in place of a leaf buffer, and the tree is built above the leaves.
      - ``make clock-report`` on the routed chip with the sign-off's
-       parasitics. Not met after three tree attempts: 0.639 ns on the final
-       layout, 0.521 ns at best on an earlier placement (runs/clock_tree.rst).
+       parasitics. Not met: 0.607 ns on release 2.1's final layout; release
+       2.0's three tree attempts gave 0.639 ns on its final layout and 0.521 ns
+       at best on an earlier placement (runs/clock_tree.rst).
    * - 18
      - A gate written in the RTL ahead of a bank that keeps its own hold term
        makes an enable stuck at 1 change only the power, and the locked

@@ -450,8 +450,8 @@ Each of these is written down where it is measured.
 * The spare cells take 1.22% of the top's logic against the planned 1%,
   two of the 45 groups lie more than 50 um from their tie cell, and the
   lane has none.
-* The core clock skew across the levels is 0.639 ns against 0.45 ns after
-  three attempts at the tree (runs/clock_tree.rst).
+* The core clock skew across the levels is 0.607 ns against 0.45 ns, with
+  release 2.0's tree flow (runs/clock_tree.rst).
 * A lane is taken 1,024 samples before its burst.
 * A saturated history offset, intervals of seconds and the sample time's
   wrap are reached by the project's own predictor and scheduler unit
@@ -461,8 +461,8 @@ Each of these is written down where it is measured.
   tb/README.rst.
 * The sign-off's RTL check rests 206 of its 14,993 compare points (the
   FLL's cross products) on 20,000 random cycles rather than a proof.
-* Metal2's worst 800 um window passes its 25% fill rule with 0.3 points to
-  spare.
+* Metal2's worst 800 um window passed its 25% fill rule with 0.3 points to
+  spare on release 2.0's layout; release 2.1's margin was not read.
 * The supply pad rating above is the project's own, because the kit gives
   none.
 * No capture patterns exist for the scan chains, and the SRAMs have no
