@@ -59,7 +59,8 @@ sdc = ["constraints/elbe_trk.sdc"]
 name = "shift"
 sdc = ["constraints/elbe_trk_shift.sdc"]
 
-# Pad views at each corner's core voltage
+# Pad views at each corner's core voltage, from which the bench also takes
+# the pad cells' models
 [[corner]]
 name = "slow_1p08V_125C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
@@ -78,9 +79,13 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
-# The kit's pad cells and bond pads, whose abstracts a routed layout needs
+# The kit's pad cells and bond pads, whose abstracts a routed layout needs.
+# The pad cells' Liberty is the corners' above alone: an empty lib keeps
+# the kit's views for the higher core voltages (1.35, 1.5 and 1.65 V),
+# which define the same cells, out of every corner.
 [[macro]]
 name = "sg13g2_io"
+lib = {}
 
 [[macro]]
 name = "bondpad_70x70"
