@@ -60,7 +60,7 @@ item                                   distance
 seal ring offset                       70 um
 bond pad (bondpad_70x70)               70 um
 pad cell depth (sg13g2_io LEF)         180 um
-core ring (8 + 10 + 4 + 10 um)         32 um
+core ring (7 + 10 + 5 + 10 um)         32 um
 clearance                              9 um
 die edge to core edge                  361 um
 =====================================  ==========
@@ -205,9 +205,9 @@ the top's TopMetal2 straps cross the lanes and connect to them.
 =====  ============  ==========  ========  =============  ==================================================
 level  layer         direction   width     pitch          where
 =====  ============  ==========  ========  =============  ==================================================
-top    TopMetal1     ring        10 um     4 um spacing   east and west sides of the core, joined to the
+top    TopMetal1     ring        10 um     5 um spacing   east and west sides of the core, joined to the
                                                           core supply pads
-top    TopMetal2     ring        10 um     4 um spacing   north and south sides of the core
+top    TopMetal2     ring        10 um     5 um spacing   north and south sides of the core
 top    TopMetal2     horizontal  4.0 um    60.48 um       whole core, over the lanes too
 top    TopMetal1     vertical    4.0 um    60.48 um       whole core outside the lanes
 top    Metal5        horizontal  2.0 um    10.08 um       over each SRAM, crossing its Metal4 supply stripes
@@ -216,8 +216,10 @@ lane   TopMetal1     vertical    4.0 um    40.32 um       whole lane, the lane's
 lane   Metal1        horizontal  0.44 um   every row      lane rows
 =====  ============  ==========  ========  =============  ==================================================
 
-The pitch is that of one ``VDD`` and ``VSS`` pair. The ring sits 8 um outside
-the core edge.
+The pitch is that of one ``VDD`` and ``VSS`` pair. The inner ring (``VDD``)
+sits 7 um outside the core edge and the outer ring (``VSS``) 5 um beyond it,
+the kit's least space beside a TopMetal2 line wider than 5 um over a run of
+more than 50 um (rule TM2.bR, one of the kit's recommended rules).
 
 Note that the top's TopMetal1 straps must not enter a lane outline. A top
 strap over a lane would land on the lane's TopMetal1 straps, a short where

@@ -10,10 +10,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Put the core ring on TopMetal1 and TopMetal2 in the 40 um between pads and
-# core, joined to the pads' supply rails. TopMetal1 straps run north-south and
+# core, joined to the pads' supply rails. Its 10 um wide rings keep 5 um
+# apart, the kit's least space beside a TopMetal2 line wider than 5 um over a
+# run of more than 50 um (TM2.bR), and end 32 um from the core edge, where the
+# pad straps meet the outer ring. TopMetal1 straps run north-south and
 # TopMetal2 straps east-west over the whole core, and Metal1 carries the rails.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 4.0 -core_offsets 8.0 -connect_to_pads
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 -core_offsets 7.0 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 60.48 -offset 20.16 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 60.48 -offset 20.16 -extend_to_core_ring
