@@ -42,6 +42,7 @@ help:
 	@echo "make manifest-check            committed hand-off manifest against the checkout's build inputs"
 	@echo "make route-top gds-top         chip clock tree, routing and GDS"
 	@echo "make checks antenna-strict     the project's own checks and the stricter antenna deck on the chip"
+	@echo "make tm2-wide-space            the kit's rule TM2.bR on the chip's GDS"
 	@echo "make spare-table               table of the spare cell groups for the hand-off notes"
 
 # Physical design settings
@@ -208,17 +209,19 @@ signoff-top: signoff-lane
 	signoff run signoff/elbe_trk.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/elbe_trk
 
 # Every level from its RTL to GDS, the command on each, then the project's
-# own checks and the stricter antenna deck on the chip, and the hand-off
+# own checks, the stricter antenna deck and the kit's rule TM2.bR on the
+# chip, and the hand-off
 signoff: signoff-top
 	$(MAKE) --no-print-directory checks
 	$(MAKE) --no-print-directory antenna-strict
+	$(MAKE) --no-print-directory tm2-wide-space
 	$(MAKE) --no-print-directory handoff
 
 # Continuous integration, every step counted
 CI_STEPS := signoff-design-lane signoff-design-top place-lane-full equiv-lane-placed \
             signoff-early-lane signoff-early-top check-floorplan xcheck model-test \
             unit-predictor unit-predictor-faults unit-scheduler unit-scheduler-faults \
-            wrap-run wrap-faults sram-reset-check sram-reset-check-faults manifest-check manifest-check-stale
+            wrap-run wrap-faults sram-reset-check sram-reset-check-faults tm2-wide-space-cases manifest-check manifest-check-stale
 
 ci:
 	@passed=0; failed=0; \

@@ -1,7 +1,7 @@
 # Project checks beyond sign-off
 
 .PHONY: check-views scan-flush-lane scan-flush-top scan-flush flat-timing interface-table clock-report utilization \
-        current-density ir-drop antenna-strict checks
+        current-density ir-drop antenna-strict tm2-wide-space tm2-wide-space-cases checks
 
 CHECKS ?= build/checks
 CHECK_VIEWS := $(CHECKS)/views
@@ -156,6 +156,35 @@ antenna-strict:
 	$(KLAYOUT) -b -r $(CHECKS)/antenna/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=elbe_trk \
 	  -rd report=$(abspath $(CHECKS)/antenna/strict.lyrdb) 2>&1 | tee $(CHECKS)/antenna/strict.log
 	python3 scripts/antenna_markers.py $(CHECKS)/antenna/strict.lyrdb
+
+# The kit's recommended rule TM2.bR (5.0 um beside a TopMetal2 line wider
+# than 5.0 um over a run of more than 50 um) on the chip's GDS, measured by
+# the project's script: the kit's deck, and with it the sign-off command's
+# layout check, reports no marker where the rule is broken (see the script)
+TM2_GDS ?= $(PD_TOP)/6_final.gds
+
+tm2-wide-space:
+	@test -f $(TM2_GDS) || { echo "FAIL: missing $(TM2_GDS)"; exit 1; }
+	mkdir -p $(CHECKS)
+	$(KLAYOUT_PYTHON) scripts/tm2_wide_space.py $(TM2_GDS) elbe_trk 2>&1 | tee $(CHECKS)/tm2_wide_space.log
+
+# The script on small cases, each of which must give its named verdict
+TM2_CASES := $(CHECKS)/tm2_cases
+
+tm2-wide-space-cases:
+	rm -rf $(TM2_CASES)
+	$(KLAYOUT_PYTHON) tests/tm2_cases/make_cases.py $(TM2_CASES)
+	@failed=0; for gds in $(TM2_CASES)/*.gds; do \
+	  case=$$(basename $$gds .gds); \
+	  $(KLAYOUT_PYTHON) scripts/tm2_wide_space.py $$gds top > $(TM2_CASES)/$$case.log 2>&1; status=$$?; \
+	  tail -n 1 $(TM2_CASES)/$$case.log; \
+	  case $$case:$$status in \
+	    fail_*:1) grep -q "TM2.bR FAIL: .* markers" $(TM2_CASES)/$$case.log || failed=1 ;; \
+	    pass_*:0) grep -q "TM2.bR PASS" $(TM2_CASES)/$$case.log || failed=1 ;; \
+	    *) echo "FAIL: case $$case ended with status $$status"; failed=1 ;; \
+	  esac; \
+	done; \
+	test $$failed -eq 0 && echo "TM2.bR script: every case gave its verdict"
 
 # Every check above, each counted
 CHECK_STEPS := gaps-run reset-seeds sram-reset-check-routed scan-flush-lane scan-flush-top flat-timing interface-table clock-report \
