@@ -72,3 +72,4 @@ release_2p1_chip,release run sign-off SIGNOFF PASS (22.66 mW),0.232,,0.090,,0,59
 release_2p1_checks,release run make checks 11 passed 0 failed; skew 0.607 ns,0.232,,0.092,,,,
 ci_2p1,make ci with an empty HOME: 19 passed 0 failed in 22 min,,,,,,,
 ci_2p1_final,make ci with an empty HOME at c6afcdc: 19 passed 0 failed in 25 min,,,,,,,
+ring_pad_views_chip,placed and routed with the 5 um core ring; sign-off record run,0.291,,0.086,,,594561,23608
