@@ -28,10 +28,15 @@ passed 12 of 12 items: the sign-off command here looks for cells defined
 twice only at a corner that holds a library of the project's own, and all
 of these are the kit's.
 
-The macro entry now names one view for each corner (1.08 V slow, 1.2 V
-typical, 1.32 V fast) and the corners add none. A timing run (``--only
-timing``) on the new layout read one pad view at each corner, as its
-session scripts list them::
+The macro entry now has an empty lib, so that the corners' extra views
+(1.08 V slow, 1.2 V typical, 1.32 V fast) are the pad cells' only Liberty.
+A first version named those views in the macro entry and dropped them from
+the corners; CI's design, bench, coverage and mutant run then failed on
+``sg13g2_IOPadIOVss`` without a model, because the bench takes the pad
+models from the corners' libraries while the lane's views are not built.
+A timing run (``--only timing``) on the new layout with the final
+configuration read one pad view at each corner, as its session scripts
+list them::
 
    slow_1p08V_125C   sg13g2_io_slow_1p08V_3p0V_125C.lib
    typ_1p20V_25C     sg13g2_io_typ_1p2V_3p3V_25C.lib
