@@ -73,3 +73,7 @@ release_2p1_checks,release run make checks 11 passed 0 failed; skew 0.607 ns,0.2
 ci_2p1,make ci with an empty HOME: 19 passed 0 failed in 22 min,,,,,,,
 ci_2p1_final,make ci with an empty HOME at c6afcdc: 19 passed 0 failed in 25 min,,,,,,,
 ring_pad_views_chip,placed and routed with the 5 um core ring; sign-off record run,0.291,,0.086,,,594561,23608
+release_2p2_lane,release run sign-off SIGNOFF PASS,1.028,,0.050,,0,184546,7452
+release_2p2_chip,release run sign-off SIGNOFF PASS (22.48 mW),0.291,,0.086,,0,594561,23608
+release_2p2_checks,release run make checks 11 passed 0 failed; skew 0.661 ns; TM2.bR no marker,0.242,,0.088,,,,
+ci_2p2,make ci with an empty HOME at 85e15ba: 20 passed 0 failed in 29 min,,,,,,,
