@@ -340,9 +340,10 @@ from a failing run of the reset tests from random start states.
      - Budget 0.45 ns, routed and extracted with the gates. Each gate stands
        in place of a leaf buffer, and the tree is built above the leaves.
      - ``make clock-report`` on the routed chip with the sign-off's
-       parasitics. Not met: 0.607 ns on release 2.1's final layout; release
-       2.0's three tree attempts gave 0.639 ns on its final layout and 0.521 ns
-       at best on an earlier placement (runs/clock_tree.rst).
+       parasitics. Not met: 0.661 ns on release 2.2's final layout and
+       0.607 ns on release 2.1's; release 2.0's three tree attempts gave
+       0.639 ns on its final layout and 0.521 ns at best on an earlier
+       placement (runs/clock_tree.rst).
    * - 18
      - A gate written in the RTL ahead of a bank that keeps its own hold term
        makes an enable stuck at 1 change only the power, and the locked
@@ -497,3 +498,52 @@ Release 2.1 fixes both.
        flat-timing``: the assertion's earliest arrival at the SRAM pins
        after the asserting edge, and the synchronized reset's setup and hold
        to the five enables, at both corners.
+
+
+Findings after release 2.1
+--------------------------
+
+Two faults of release 2.1's layout and of its sign-off configuration, which
+the release run did not report. Release 2.2 fixes both (runs/ring_and_pad_views.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 7 30 30
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 28
+     - The chip's sign-off read six pad cells of the layout
+       (sg13g2_IOPadIn, sg13g2_IOPadOut16mA, sg13g2_IOPadIOVdd,
+       sg13g2_IOPadIOVss, sg13g2_IOPadVdd and sg13g2_IOPadVss) from two
+       Liberty files at every corner: the view of the chip's core voltage,
+       which each corner names, and the kit's view of a higher core voltage
+       (1.35 V slow, 1.5 V typical, 1.65 V fast), which the sign-off took
+       for the pad macro that named no views. Which definition timed a
+       pad was left to the order of reading.
+     - minor
+     - The pad macro of the chip's sign-off configuration has an empty
+       Liberty list, so each corner reads only its own pad view (1.08 V
+       slow, 1.2 V typical, 1.32 V fast).
+     - The library list of each timing session of the sign-off, read by
+       hand for this change. The sign-off command here looks for cells
+       defined twice only at a corner with a library of the project's own,
+       and passed both configurations; no project check reads the list.
+   * - 29
+     - The two 10 um core rings were 4 um apart. On the north and south
+       sides they are TopMetal2 over 1,790 um, below the kit's 5.0 um
+       beside a TopMetal2 line wider than 5.0 um over a run of more than
+       50 um (SG13G2 Layout Rules, section 5.25, TM2.bR, a recommended
+       rule): two markers at (1239.84, 342.88) and (1239.84, 2136.80) um.
+     - minor
+     - The rings are 5 um apart and the inner ring 7 um from the core edge,
+       so the outer ring, the pad straps and the ring's 32 um stay (Elbe-TRK
+       floorplan, Power grid).
+     - ``make tm2-wide-space`` on the chip's GDS, run by ``make signoff``,
+       which fails with both markers on release 2.1's GDS, and ``make
+       tm2-wide-space-cases`` in CI. The kit's deck, and with it the
+       sign-off's layout check, reports no TM2.bR marker on release 2.1's
+       GDS.

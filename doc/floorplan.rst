@@ -312,7 +312,7 @@ farthest logic cell from a group             227.5 um
 ===========================================  ==============
 
 The figures are those of ``make place-top`` (build/pd/elbe_trk/reports/spares.txt)
-in the build of release 2.1's final layout. The share is above the planned
+in the builds of the final layouts of releases 2.1 and 2.2. The share is above the planned
 1% because the top's logic is spread over the centre strip, the west strip
 and the channels of the SRAM column, and a reach of about 200 um takes 45
 groups. Each group lies inside one of the circles below. In 43 of the groups

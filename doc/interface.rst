@@ -311,7 +311,7 @@ release complete                                   19.2 ns      30.1 ns
 =================================================  ===========  ==============
 
 The slow-corner delays are those that ``make flat-timing`` prints on the
-slow-corner parasitics of the release run of release 2.1. The bounds are
+slow-corner parasitics of the release runs of releases 2.1 and 2.2. The bounds are
 the one-cycle limits that sign-off timing holds on the two paths. With
 ``spi_cs_n`` falling 50 ns after ``rst_n`` rises, at most 20 ns after an SCLK
 rise, the first rising SCLK edge of the frame comes 30 ns later, at 80 ns or

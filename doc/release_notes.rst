@@ -1,6 +1,100 @@
 Elbe-TRK release notes
 ======================
 
+Release 2.2
+-----------
+
+=======================  ======================================================
+item                     value
+=======================  ======================================================
+commit                   ``85e15ba``, in full
+                         ``85e15ba0be782d0965eab2952eae636b62c259a9``
+change                   the core rings 5 um apart (TM2.bR); one Liberty view
+                         of each pad cell at each corner of the chip's
+                         sign-off; the project's TM2.bR check
+function                 release 2.1's: the RTL, pads, outline, floorplan
+                         and lane are unchanged
+lane                     unchanged: its GDS, LEF and Liberty have release
+                         1.0's SHA-256 (``handoff/MANIFEST``)
+power at the workload    22.48 mW, against 22.66 mW for release 2.1
+release run              ``make -j2 handoff-views``, then ``make signoff
+                         THREADS=8 SIGNOFF_FLAGS=--release`` in one command,
+                         in a fresh clone with an empty build folder
+                         (runs/release_2p2.rst)
+=======================  ======================================================
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1's two core rings, 10 um wide, were 4 um apart. On the north and
+south sides they are TopMetal2, and the kit asks for 5.0 um beside a
+TopMetal2 line wider than 5.0 um over a run of more than 50 um (TM2.bR, a
+recommended rule of the SG13G2 Layout Rules, section 5.25); the rings broke
+it over 1,790 um at two places. The rings are now 5 um apart and the inner
+ring sits 7 um from the core edge, so the outer ring, the pad straps and the
+32 um of the ring stay where they were (design review, finding 29). The
+chip was placed and routed again with release 2.1's flow. The kit's deck,
+and with it the sign-off command's layout check, reports no TM2.bR marker
+on release 2.1's GDS, so ``make tm2-wide-space`` measures the rule on the
+chip's GDS and ``make signoff`` runs it.
+
+The chip's sign-off read six pad cells from two Liberty files at every
+corner: the view of the chip's core voltage and the kit's view of a higher
+one, which it took for the pad macro that named no views (finding 28). The
+pad macro now has an empty Liberty list, so each corner reads its own view
+alone. The project's flow and checks read one view a corner already.
+
+Runs
+~~~~
+
+==================================  ===================================================
+run                                 result
+==================================  ===================================================
+release run, lane, release bars     ``SIGNOFF PASS trk_lane: 29 passed``; faults 4 of
+                                    4, record 17 of 17
+release run, chip, release bars     ``SIGNOFF PASS elbe_trk: 33 passed``; rebuilt 10 of
+                                    10, levels, goals 6 of 6, faults 13 of 13, record
+                                    19 of 19; setup +0.291 ns, hold +0.086 ns,
+                                    22.48 mW
+release run, ``make checks``        11 passed, 0 failed: ``gaps`` with 26 records
+                                    equal, 192 reset runs over 48 seeds, the SRAM
+                                    reset check on the routed chip, scan flush, flat
+                                    timing +0.242 / +0.088 ns with the reset at the
+                                    table SRAMs, 46 of 46 interface rows, skew
+                                    0.661 ns, utilization 57.1%, current density, IR
+                                    drop 0.16% / 0.19%
+release run, stricter antenna deck  ``ANTENNA PASS``, no marker in 31 rules
+release run, TM2.bR                 ``TM2.bR PASS``, no marker (``make
+                                    tm2-wide-space``); release 2.1's GDS gives 2
+                                    markers
+release run, ``make handoff``       ``MANIFEST`` equal to the committed one (14 files)
+release run, gating paths           setup +0.520 ns (slow), hold +0.331 ns (fast), both
+                                    modes (``make gating-paths``)
+CI (``make ci``, empty HOME, the    20 passed, 0 failed in 29 minutes at the release
+lock beside the clone)              commit, among them the TM2.bR script's five cases
+==================================  ===================================================
+
+What 2.2 closes
+~~~~~~~~~~~~~~~
+
+* No TopMetal2 space beside the core rings breaks TM2.bR, by the project's
+  script on the chip's final GDS.
+* Each corner of the chip's sign-off reads one Liberty view of each pad
+  cell, as the library lists of its timing sessions show.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+* The core clock skew over all levels at the slow corner with derates is
+  0.661 ns against the budget of 0.45 ns on the new layout (release 2.1:
+  0.607 ns), with release 2.0's tree flow. It is the one row of
+  ``signoff/pending``.
+* The sign-off's layout check does not report TM2.bR where it is broken,
+  and the sign-off looks for cells defined twice in Liberty only where a
+  corner holds a library of the project's own. ``make tm2-wide-space``
+  stands in for the first; the second was read by hand for this release.
+* The open items of release 2.1 below stay open.
+
 Release 2.1
 -----------
 

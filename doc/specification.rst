@@ -501,7 +501,7 @@ Its test enable is ``scan_en`` too. Synthesis infers no further clock gates.
 
 From release 2.0 on, the top's register banks that hold on most cycles are
 clocked through ``trk_clock_gate`` instances written in the RTL, 79 in all
-in release 2.1, ahead of 3,832 of the top's 4,305 flip-flops. A gate's enable is its bank's
+in releases 2.1 and 2.2, ahead of 3,832 of the top's 4,305 flip-flops. A gate's enable is its bank's
 whole load condition, including every synchronous clear of the bank (such as
 the sample-path reset for the FLL's per-lane words), and the reset of its
 clock domain, so that a bank whose reset synchronizer output starts low takes
