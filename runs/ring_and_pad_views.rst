@@ -52,7 +52,10 @@ TM2.bR on the core rings
 The core ring had two 10 um rings 4 um apart, 8 um outside the core edge.
 On the north and south sides they are TopMetal2, and the rule TM2.bR asks
 for 5.0 um beside a TopMetal2 line wider than 5.0 um over a parallel run of
-more than 50 um. The kit's deck, run flat on release 2.1's sealed GDS with
+more than 50 um. Release 2.1's layout was first built again in the working
+build from the unchanged checkout, whose build inputs are release 2.1's
+(the same ``handoff/MANIFEST``). The kit's deck, run flat on its sealed GDS
+(seal ring, before fill; the fill adds no TopMetal2 drawing) with
 its TopMetal2 table and recommended rules on, reported no TM2.bR marker
 (7 minutes). It runs the rule as a separation between TopMetal2 and its own
 wide part, which does not see the gap between two wide lines. The
