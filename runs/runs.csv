@@ -77,3 +77,4 @@ release_2p2_lane,release run sign-off SIGNOFF PASS,1.028,,0.050,,0,184546,7452
 release_2p2_chip,release run sign-off SIGNOFF PASS (22.48 mW),0.291,,0.086,,0,594561,23608
 release_2p2_checks,release run make checks 11 passed 0 failed; skew 0.661 ns; TM2.bR no marker,0.242,,0.088,,,,
 ci_2p2,make ci with an empty HOME at 85e15ba: 20 passed 0 failed in 29 min,,,,,,,
+ci_2p2_docs,make ci with an empty HOME at 2312c0d: 20 passed 0 failed in 27 min,,,,,,,
