@@ -107,7 +107,7 @@ $(PD_LANE)/4_clock.odb: $(PD_LANE)/3_place.odb flow/lane/clock.tcl $(FLOW_COMMON
 	$(LANE_ENV) $(PNR_RUN) flow/lane/clock.tcl 2>&1 | tee $(PD_LANE)/4_clock.log
 
 # Lane abstract and one timing view a corner from the routed lane, each in its own session
-$(PD_LANE)/trk_lane_%.lib: $(PD_LANE)/6_final.odb $(PD_LANE)/trk_lane.spef flow/lane/abstract.tcl $(FLOW_COMMON)
+$(PD_LANE)/trk_lane_%.lib: $(PD_LANE)/6_final.odb flow/lane/abstract.tcl flow/common/extract.tcl $(FLOW_COMMON)
 	$(LANE_ENV) CORNER=$* $(PNR_RUN) flow/lane/abstract.tcl 2>&1 | tee $(PD_LANE)/abstract_$*.log
 
 $(PD_LANE)/trk_lane.lef: $(PD_LANE)/trk_lane_slow_1p08V_125C.lib

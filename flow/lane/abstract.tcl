@@ -3,6 +3,7 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/kit.tcl
 source $flow_dir/common/checks.tcl
+source $flow_dir/common/extract.tcl
 set results $::env(RESULTS)
 set corner $::env(CORNER)
 
@@ -20,13 +21,18 @@ foreach line [split [read $source] "\n"] {
 close $source
 close $sink
 
-# Time the routed lane on its extracted wires, one corner in this session
+# Time the routed lane on wires extracted as the sign-off extracts them, one
+# corner in this session. The router's own extraction (trk_lane.spef) holds
+# the database's cut resistances and one capacitance for every corner, and
+# gave the slow view a clock tree 0.05 ns earlier than the sign-off's
+# parasitics give the lane.
 read_db $results/6_final.odb
 read_kit_liberty $corner 0
 read_sdc_strict $view_sdc
 set_kit_wires
 set_propagated_clock [all_clocks]
-read_spef $results/trk_lane.spef
+extract_signoff_copies $results/abstract_$corner [list $corner] 0 [dict create]
+read_spef $results/abstract_$corner.$corner.spef
 
 write_timing_model -library_name trk_lane_$corner $results/trk_lane_$corner.lib
 puts "timing view: $results/trk_lane_$corner.lib"
