@@ -18,12 +18,12 @@ $(PD_TOP)/4_clock.odb: $(PD_TOP)/3_place.odb flow/top/clock.tcl flow/top/clock_l
 clock-top: $(PD_TOP)/4_clock.odb
 
 # Global route, antenna repair, fill cells, detailed route, clock balance and repair from extracted wires
-$(PD_TOP)/6_route.odb: $(PD_TOP)/4_clock.odb flow/top/route.tcl flow/top/clock_balance.tcl flow/top/corners.tcl flow/top/finish.tcl $(FLOW_COMMON)
+$(PD_TOP)/6_route.odb: $(PD_TOP)/4_clock.odb flow/top/route.tcl flow/top/clock_balance.tcl flow/top/corners.tcl flow/top/finish.tcl flow/common/extract.tcl $(FLOW_COMMON)
 	$(TOP_ENV) ROUTE_THREADS=$(ROUTE_THREADS) $(PNR_RUN) flow/top/route.tcl 2>&1 | tee $(PD_TOP)/5_route.log
 
-# ECO on the routed chip: setup repair on the routed wires, and hold delay
-# behind the scan enable pad
-$(PD_TOP)/6_final.odb: $(PD_TOP)/6_route.odb flow/top/eco.tcl flow/top/corners.tcl flow/top/finish.tcl $(FLOW_COMMON)
+# ECO on the routed chip: clock balance and setup repair on the routed wires,
+# and hold delay behind the scan enable pad
+$(PD_TOP)/6_final.odb: $(PD_TOP)/6_route.odb flow/top/eco.tcl flow/top/clock_balance.tcl flow/top/corners.tcl flow/top/finish.tcl flow/common/extract.tcl $(FLOW_COMMON)
 	$(TOP_ENV) ROUTE_THREADS=$(ROUTE_THREADS) $(PNR_RUN) flow/top/eco.tcl 2>&1 | tee $(PD_TOP)/6_eco.log
 
 # The stage writes the DEF with the database. The recipe makes make read its

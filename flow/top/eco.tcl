@@ -1,5 +1,5 @@
-# Chip ECO on the routed database: setup repair on the routed wires, and
-# hold delay behind the scan enable pad
+# Chip ECO on the routed database: clock balance and setup repair on the
+# routed wires, and hold delay behind the scan enable pad
 #
 # Both modes of the constraints hold scan_en still by case analysis, so no
 # repair saw its edges. Flat timing of the routed chip with the case taken off
@@ -45,6 +45,16 @@ extract_core $results/6_eco_setup.spef
 report_worst_slack -max -digits 3
 remove_fillers
 global_route -start_incremental
+
+# Balance the clock tree again on the routed chip's extraction, which now
+# holds the routing stage's balance cells on their own wires. On release
+# 2.2's layout, which had one balance, routing those cells moved the groups
+# by 0.017 ns on average and by up to 0.11 ns where a new sg13g2_buf_1 drove
+# a gate copy.
+source $flow_dir/top/clock_balance.tcl
+write_group_lates $lane_views/trk_lane_slow_1p08V_125C.lib $results/reports/6_eco_routed.groups.csv
+balance_branches $lane_views/trk_lane_slow_1p08V_125C.lib 0.95 4
+write_group_lates $lane_views/trk_lane_slow_1p08V_125C.lib $results/reports/6_eco_balance.groups.csv
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.1
 detailed_placement
@@ -134,3 +144,4 @@ global_route -end_incremental
 route_with_fill $results 6_eco
 write_routed_views $results 6_final
 report_extracted $results 6_final
+write_group_lates $lane_views/trk_lane_slow_1p08V_125C.lib $results/reports/6_final.groups.csv

@@ -92,14 +92,15 @@ report_worst_slack -min -digits 3
 # Balance the clock tree on the extracted wires. The tree builder sees
 # neither the cuts' resistance nor the sign-off's capacitance, and left the
 # branches of the first routed tree spread over 0.26 ns and the lanes 0.19 ns
-# before the top's median register, at the slow corner. The changed clock
-# nets are routed again with the repairs. A second balance on the routed
-# result moved the skew from 0.521 to 0.532 ns, because routing the changed
-# nets again shifts branches by as much as it corrects.
+# before the top's median register, at the slow corner. The 2% of groups
+# latest are first brought towards the rest by their branch buffers' size.
+# The changed clock nets are routed again with the repairs, and the ECO stage
+# balances once more on the result.
 source $flow_dir/top/clock_balance.tcl
 remove_fillers
 global_route -start_incremental
-balance_branches $lane_views/trk_lane_slow_1p08V_125C.lib
+balance_branches $lane_views/trk_lane_slow_1p08V_125C.lib 0.98 4
+write_group_lates $lane_views/trk_lane_slow_1p08V_125C.lib $results/reports/5_3_balance.groups.csv
 
 # Repair what the extracted wires show and route the changed nets again.
 # The setup margin of 0.25 ns dates from an extraction that read the worst
