@@ -53,6 +53,14 @@ ROUTED_TOP_SPEF ?= $(PD_TOP)/6_final
 CHECK_CLOCKS ?= $(if $(filter %/3_place.odb,$(CHECK_TOP_DB)),ideal,propagated)
 SKEW_LIMIT_PCT ?= 10
 
+# The core clock's skew over all levels is held to the figure that the
+# pending list gives for it while the 0.45 ns budget is missed, and to the
+# budget once that row is gone. A row that gives no figure leaves the budget.
+CORE_CLOCK := clk
+CORE_SKEW_BUDGET_NS := 0.45
+CORE_SKEW_PENDING_NS := $(shell sed -n 's/^clock_skew .* derates \([0-9][0-9.]*\) ns against the .*/\1/p' signoff/pending)
+CORE_SKEW_LIMIT_NS ?= $(or $(CORE_SKEW_PENDING_NS),$(CORE_SKEW_BUDGET_NS))
+
 # Set the netlists and parasitics of one corner: $(call flat_views,CORNER)
 define flat_views
 if [ -f $(SIGNOFF_DIR)/trk_lane/parasitics/$(1).spef ] && [ -f $(CHECK_TOP_SIGNOFF)/parasitics/$(1).spef ]; then \
@@ -103,6 +111,7 @@ clock-report: check-views
 	  echo "clock report: corner $$corner"; \
 	  $(call flat_views,$$corner); \
 	  $(CHECK_ENV) CORNER=$$corner SDC=constraints/elbe_trk.sdc CLOCKS=propagated SKEW_LIMIT_PCT=$(SKEW_LIMIT_PCT) \
+	    CORE_CLOCK=$(CORE_CLOCK) CORE_SKEW_LIMIT_NS=$(CORE_SKEW_LIMIT_NS) \
 	    $(PNR_RUN) scripts/flat_clocks.tcl 2>&1 | tee $(CHECKS)/clocks/$$corner.log || failed=$$((failed + 1)); \
 	done; \
 	test $$failed -eq 0

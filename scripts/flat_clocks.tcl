@@ -48,8 +48,19 @@ foreach key [lsort [dict keys $levels]] {
   puts [format "%-9s %-20s %9d %9.3f %9.3f" {*}$key $count $low $high]
 }
 
-# Hold each clock's spread of insertion delay to a share of its period
+# Hold each clock's spread of insertion delay to a share of its period, and
+# the core clock's to its own limit in ns
 set limit_pct $::env(SKEW_LIMIT_PCT)
+set core_clock $::env(CORE_CLOCK)
+set core_limit $::env(CORE_SKEW_LIMIT_NS)
+if {![string is double -strict $core_limit] || $core_limit <= 0} {
+  puts "FAIL: no skew limit for the core clock $core_clock: '$core_limit'"
+  exit 1
+}
+if {![dict exists $spreads $core_clock]} {
+  puts "FAIL: the core clock $core_clock reaches no register"
+  exit 1
+}
 set failed 0
 dict for {name latency} $spreads {
   lassign $latency early late
@@ -58,11 +69,20 @@ dict for {name latency} $spreads {
   set percent [expr {100.0 * $spread / $period}]
   puts [format "clock %-9s insertion %.3f to %.3f ns, skew %.3f ns (%.1f%% of %.3f ns)" $name $early $late $spread $percent $period]
   if {$percent > $limit_pct} {
+    puts "FAIL: clock $name spreads by more than $limit_pct% of its period"
     incr failed
+  }
+  if {$name eq $core_clock} {
+    if {$spread > $core_limit} {
+      puts [format "FAIL: core clock %s skew %.3f ns above its limit of %.3f ns" $name $spread $core_limit]
+      incr failed
+    } else {
+      puts [format "core clock %s skew %.3f ns within its limit of %.3f ns" $name $spread $core_limit]
+    }
   }
 }
 if {$failed > 0} {
-  puts "FAIL: $failed clocks spread by more than $limit_pct% of their period"
+  puts "FAIL: $failed clock limits missed"
   exit 1
 }
-puts "clock report: every clock within $limit_pct% of its period"
+puts "clock report: every clock within $limit_pct% of its period, the core clock within $core_limit ns"
