@@ -3,19 +3,19 @@ elbe_trk,bench_concurrent_bursts,3
 elbe_trk,bench_dropped_samples,0
 elbe_trk,bench_lanes,3
 elbe_trk,burst_shortfall,0
-elbe_trk,cell_area_um2,594561
+elbe_trk,cell_area_um2,614225
 elbe_trk,core_area_um2,3.07624e+06
 elbe_trk,die_area_um2,6.14881e+06
-elbe_trk,excepted_endpoints,1359
+elbe_trk,excepted_endpoints,1361
 elbe_trk,exceptions,16
-elbe_trk,hold_slack_ns,0.086056
+elbe_trk,hold_slack_ns,0.092419
 elbe_trk,max_delays_ns,27.518
 elbe_trk,period_ns,7.518
-elbe_trk,power_mw,22.4785
-elbe_trk,setup_slack_ns,0.290962
+elbe_trk,power_mw,25.338
+elbe_trk,setup_slack_ns,0.186378
 elbe_trk,synth_cells,23608
-elbe_trk,timed_endpoints,25055
-elbe_trk,wire_length_um,3.22553e+06
+elbe_trk,timed_endpoints,25063
+elbe_trk,wire_length_um,3.2579e+06
 elbe_trk_eco,bench_concurrent_bursts,3
 elbe_trk_eco,bench_dropped_samples,0
 elbe_trk_eco,bench_lanes,3
