@@ -340,10 +340,12 @@ from a failing run of the reset tests from random start states.
      - Budget 0.45 ns, routed and extracted with the gates. Each gate stands
        in place of a leaf buffer, and the tree is built above the leaves.
      - ``make clock-report`` on the routed chip with the sign-off's
-       parasitics. Not met: 0.661 ns on release 2.2's final layout and
-       0.607 ns on release 2.1's; release 2.0's three tree attempts gave
-       0.639 ns on its final layout and 0.521 ns at best on an earlier
-       placement (runs/clock_tree.rst).
+       parasitics, which fails above the pending list's figure. Not met:
+       0.470 ns on release 2.3's final layout, after the routing and ECO
+       stages' clock balance (runs/clock_balance.rst); release 2.2's layout
+       gave 0.661 ns and 2.1's 0.607 ns, and release 2.0's three tree
+       attempts 0.639 ns on its final layout and 0.521 ns at best on an
+       earlier placement (runs/clock_tree.rst).
    * - 18
      - A gate written in the RTL ahead of a bank that keeps its own hold term
        makes an enable stuck at 1 change only the power, and the locked
@@ -547,3 +549,46 @@ the release run did not report. Release 2.2 fixes both (runs/ring_and_pad_views.
        tm2-wide-space-cases`` in CI. The kit's deck, and with it the
        sign-off's layout check, reports no TM2.bR marker on release 2.1's
        GDS.
+
+
+Findings after release 2.2
+--------------------------
+
+Two causes of release 2.2's core clock skew of 0.661 ns, where release 2.1
+gave 0.607 ns. Release 2.3 fixes both (runs/clock_balance.rst); the skew
+is 0.470 ns against finding 17's 0.45 ns budget, which stays missed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 7 30 30
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 30
+     - The routed clock balance's smallest step, an ``sg13g2_buf_1`` ahead
+       of a lane's clock pin, added 0.27 ns and overshot the target, so
+       lanes 0 and 1 got no delay and their registers set the earliest
+       arrival (2.482 ns), 0.18 ns before lane 2's.
+     - major
+     - The balance also tries ``sg13g2_buf_2`` to ``sg13g2_buf_8`` as
+       steps, brings the latest groups down by their own cells' sizes,
+       undoes changes that the legalizer moves over 25 um, and runs again
+       on the routed chip in the ECO stage.
+     - ``make clock-report``, which holds the core clock's skew to the
+       pending list's figure and fails on release 2.2's layout.
+   * - 31
+     - The lane's timing views were written from the router's extraction,
+       with the database's cut resistances and one capacitance for every
+       corner. The slow view's clock tree path was 0.05 ns shorter than
+       the lane's tree on the sign-off's parasitics, so the balance timed
+       the lanes early.
+     - minor
+     - The views are written from an extraction as the sign-off extracts,
+       one corner a session (``flow/common/extract.tcl``): the slow view's
+       path is within 8 ps of the sign-off's.
+     - The lanes' latest registers in ``make clock-report`` against the
+       balance's own report of each lane (runs/clock_balance.rst); no
+       check compares them.

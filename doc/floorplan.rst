@@ -279,7 +279,7 @@ correlator's delay line. Both have ``scan_en`` as their test enable.
 Spare cells
 -----------
 
-The chip's core carries 45 spare cell groups, so that a later fix of the
+The chip's core carries 46 spare cell groups, so that a later fix of the
 top's logic can be made in the metal layers alone. The placement stage
 (``flow/top/place_full.tcl``) sites them after timing repair and before
 the clock tree, and legalizes them with the other cells. The lanes have no
@@ -303,26 +303,26 @@ within 40 um, so that the legalizer keeps the group together.
 ===========================================  ==============
 item                                         value
 ===========================================  ==============
-groups                                       45
-cells                                        405
-cell area                                    7,103.4 um2
-top's logic area (standard cells, no fill)   581,036.2 um2
-share                                        1.22%
+groups                                       46
+cells                                        414
+cell area                                    7,261.2 um2
+top's logic area (standard cells, no fill)   581,221.3 um2
+share                                        1.25%
 farthest logic cell from a group             227.5 um
 ===========================================  ==============
 
 The figures are those of ``make place-top`` (build/pd/elbe_trk/reports/spares.txt)
-in the builds of the final layouts of releases 2.1 and 2.2. The share is above the planned
+in the build of the final layout of release 2.3. The share is above the planned
 1% because the top's logic is spread over the centre strip, the west strip
-and the channels of the SRAM column, and a reach of about 200 um takes 45
-groups. Each group lies inside one of the circles below. In 43 of the groups
+and the channels of the SRAM column, and a reach of about 200 um takes 46
+groups. Each group lies inside one of the circles below. In 44 of the groups
 every cell lies within 50 um of the group's tie cell, and spare_26 and
-spare_32 spread over 54.8 and 52.8 um (``make spare-table``, the Elbe-TRK
+spare_32 spread over 53.3 and 52.8 um (``make spare-table``, the Elbe-TRK
 hand-off notes, section Spare cells).
 
 .. image:: img/elbe_trk_spares.png
    :width: 480
-   :alt: core with the lane column in the west, the SRAM column in the east, and the 45 spare groups as red squares with their 200 um circles
+   :alt: core with the lane column in the west, the SRAM column in the east, and the 46 spare groups as red squares with their 200 um circles
 
 Placement results
 -----------------

@@ -132,9 +132,9 @@ are not counted.
 Spare cells
 -----------
 
-The chip's core carries 45 spare cell groups for a later fix in the metal
+The chip's core carries 46 spare cell groups for a later fix in the metal
 layers alone. The lanes carry
-none. Each group is named ``spare_N`` (N = 0 to 44) and holds nine cells,
+none. Each group is named ``spare_N`` (N = 0 to 45) and holds nine cells,
 named ``spare_N_ROLE``:
 
 ========  ================  =========================================
@@ -151,7 +151,7 @@ role      cell              connection
 ``tie``   sg13g2_tielo      drives every input of the group
 ========  ================  =========================================
 
-The 405 cells have 7,103.4 um2 of area, 1.22% of the top's logic, and are
+The 414 cells have 7,261.2 um2 of area, 1.25% of the top's logic, and are
 on no scan chain. Every point of the top's logic lies within 227.5 um of a
 group. To use a spare cell, cut its input from the group's tie net and
 connect it in the metal layers; the flip-flops are held in reset until
@@ -165,49 +165,50 @@ group     x of cell origins (um)  y of cell origins (um)  farthest cell from tie
 ========  ======================  ======================  ===========================
 spare_0   367.7 to 396.5          491.4 to 499.0          28.8
 spare_1   377.3 to 396.5          888.3 to 903.4          19.6
-spare_2   385.0 to 396.0          1145.3 to 1164.2        12.0
+spare_2   385.0 to 396.5          1141.6 to 1160.5        15.4
 spare_3   385.0 to 395.5          1387.3 to 1398.6        8.1
 spare_4   367.7 to 396.5          1787.9 to 1799.3        29.3
 spare_5   367.7 to 395.5          2048.8 to 2056.3        27.8
-spare_6   888.0 to 927.4          514.1 to 514.1          39.4
-spare_7   928.8 to 963.4          824.0 to 835.4          34.8
+spare_6   888.0 to 927.4          510.3 to 514.1          39.4
+spare_7   944.6 to 987.8          824.0 to 835.4          43.4
 spare_8   948.0 to 987.4          1152.9 to 1152.9        39.4
-spare_9   890.4 to 938.4          1466.6 to 1474.2        48.6
+spare_9   888.5 to 930.2          1462.9 to 1478.0        41.8
 spare_10  907.7 to 947.0          1731.2 to 1731.2        39.4
 spare_11  888.0 to 927.4          2094.1 to 2094.1        39.4
 spare_12  1128.0 to 1167.4        612.4 to 612.4          39.4
 spare_13  1167.8 to 1207.7        808.9 to 820.3          39.8
-spare_14  1128.0 to 1167.4        1168.0 to 1175.6        39.5
+spare_14  1183.2 to 1226.9        1171.8 to 1175.6        43.7
 spare_15  1086.7 to 1126.6        1508.2 to 1515.8        38.1
 spare_16  1167.8 to 1206.2        1750.1 to 1753.9        38.6
 spare_17  1227.8 to 1267.2        2014.7 to 2014.7        39.4
 spare_18  1428.0 to 1467.4        533.0 to 533.0          39.4
 spare_19  1468.3 to 1506.2        869.4 to 880.7          39.6
-spare_20  1480.3 to 1513.9        1179.4 to 1202.0        26.1
-spare_21  1447.7 to 1490.9        1391.0 to 1394.8        43.2
+spare_20  1479.8 to 1513.9        1183.1 to 1202.0        25.6
+spare_21  1447.7 to 1489.4        1391.0 to 1394.8        41.8
 spare_22  1447.7 to 1487.0        1750.1 to 1753.9        39.5
 spare_23  1488.0 to 1527.4        1973.2 to 1973.2        39.4
 spare_24  1767.8 to 1807.2        533.0 to 533.0          39.4
 spare_25  1788.0 to 1827.4        873.2 to 873.2          39.4
-spare_26  1841.8 to 1896.0        1134.0 to 1152.9        54.8
-spare_27  1805.8 to 1849.0        1496.9 to 1504.4        40.8
+spare_26  1837.9 to 1891.2        1134.0 to 1152.9        53.3
+spare_27  1807.7 to 1849.4        1496.9 to 1504.4        41.8
 spare_28  1827.8 to 1867.2        1731.2 to 1731.2        39.4
 spare_29  1807.7 to 1847.0        1973.2 to 1973.2        39.4
 spare_30  2088.0 to 2114.4        570.8 to 578.3          26.4
 spare_31  2047.7 to 2087.0        873.2 to 873.2          39.4
-spare_32  2022.2 to 2075.0        1152.9 to 1152.9        52.8
-spare_33  2067.8 to 2106.7        1496.9 to 1500.7        39.1
+spare_32  2021.8 to 2074.6        1152.9 to 1152.9        52.8
+spare_33  2067.8 to 2104.3        1496.9 to 1500.7        36.7
 spare_34  2047.7 to 2087.0        1772.8 to 1772.8        39.4
 spare_35  2047.7 to 2087.0        1973.2 to 1973.2        39.4
 spare_36  648.0 to 687.4          1527.1 to 1527.1        39.4
 spare_37  687.8 to 727.2          952.6 to 952.6          39.4
 spare_38  1188.0 to 1227.4        374.2 to 374.2          39.4
-spare_39  1621.9 to 1669.9        1561.1 to 1572.5        48.1
-spare_40  1608.0 to 1650.7        1330.6 to 1334.3        42.9
+spare_39  1620.5 to 1669.4        1561.1 to 1572.5        49.5
+spare_40  1608.0 to 1649.3        1330.6 to 1334.3        41.5
 spare_41  1608.0 to 1646.9        1107.5 to 1118.9        39.1
 spare_42  1248.0 to 1287.4        1349.5 to 1357.0        39.4
-spare_43  1287.8 to 1324.8        971.5 to 975.2          37.0
+spare_43  1287.8 to 1324.8        990.4 to 994.1          37.0
 spare_44  1608.0 to 1647.4        672.8 to 672.8          39.4
+spare_45  1025.8 to 1067.0        1270.1 to 1281.4        39.5
 ========  ======================  ======================  ===========================
 
 The placement of the groups is described, with a picture, in the Elbe-TRK
@@ -454,8 +455,8 @@ Each of these is written down where it is measured.
 * Write ``FLL_CFG`` only while no lane is loaded: the RTL reads it at every
   dump, the reference model at a lane's load (Elbe-TRK specification,
   section Frequency-locked loop).
-* The spare cells take 1.22% of the top's logic against the planned 1%,
-  two of the 45 groups lie more than 50 um from their tie cell, and the
+* The spare cells take 1.25% of the top's logic against the planned 1%,
+  two of the 46 groups lie more than 50 um from their tie cell, and the
   lane has none.
 * The core clock skew across the levels is 0.661 ns against 0.45 ns, with
   release 2.0's tree flow (runs/clock_tree.rst); release 2.1's layout gave

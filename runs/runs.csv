@@ -78,3 +78,14 @@ release_2p2_chip,release run sign-off SIGNOFF PASS (22.48 mW),0.291,,0.086,,0,59
 release_2p2_checks,release run make checks 11 passed 0 failed; skew 0.661 ns; TM2.bR no marker,0.242,,0.088,,,,
 ci_2p2,make ci with an empty HOME at 85e15ba: 20 passed 0 failed in 29 min,,,,,,,
 ci_2p2_docs,make ci with an empty HOME at 2312c0d: 20 passed 0 failed in 27 min,,,,,,,
+balance_2p2_cause,release 2.2 results read again: lanes 0 and 1 without a delay cell; lane view 0.05 ns early; skew 0.661 ns,,,,,,,
+balance_a,route-top with the buffer steps and a second balance in the ECO stage: skew 0.631 ns (flow's parasitics),,,,,,,
+balance_b,balance A with changes moved over 10 um undone: skew 0.633 ns (flow's parasitics),,,,,,,
+balance_c,balance A with changes moved over 25 um undone (kept): skew 0.468 ns (flow's parasitics); slacks of the flow's final report,0.104,0.000,0.127,,0,,
+balance_d,balance C with a new cell and a size change for every group: skew 0.497 ns (flow's parasitics),,,,,,,
+balance_e,balance D in three passes: skew 0.538 ns (flow's parasitics),,,,,,,
+balance_f,balance E with passes after each undo and no buf_16 branch: skew 0.616 ns (flow's parasitics),,,,,,,
+balance_g,balance C with D's combination beyond 0.05 ns: groups to 3.080 ns; skew not read,,,,,,,
+balance_c_timing,sign-off timing group on balance C: PASS; skew 0.470 ns (sign-off parasitics),0.186,,0.092,,,,
+balance_c_record,sign-off record run on balance C: 25.34 mW,0.186,,0.092,,,614225,23608
+clock_report_2p2,make clock-report on release 2.2's results with the limit 0.470 ns: FAIL at 0.661 ns,,,,,,,
