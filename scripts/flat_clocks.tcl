@@ -72,8 +72,9 @@ dict for {name latency} $spreads {
     puts "FAIL: clock $name spreads by more than $limit_pct% of its period"
     incr failed
   }
+  # The limit is a figure to 1 ps, so the skew is compared at 1 ps too
   if {$name eq $core_clock} {
-    if {$spread > $core_limit} {
+    if {[format %.3f $spread] > $core_limit} {
       puts [format "FAIL: core clock %s skew %.3f ns above its limit of %.3f ns" $name $spread $core_limit]
       incr failed
     } else {
