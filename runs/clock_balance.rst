@@ -87,6 +87,8 @@ F      E, the passes run again after each undo, no     2.891 to 3.132   0.616
        ``sg13g2_buf_16`` branch buffer (25 minutes)
 G      C, and the combination of D only for groups     2.954 to 3.080   not read
        more than 0.05 ns below the target
+H      C without the ``sg13g2_buf_16`` branch buffer   2.905 to 3.051   0.499
+       (in a scratch folder of its own)
 =====  ==============================================  ===============  ===========
 
 In run A one branch buffer, made an ``sg13g2_buf_16`` to bring its group
@@ -98,6 +100,33 @@ neighbours on the same clock net: their timed results were as tight as C's
 or tighter, and their routed ones spread further. Run G's clock report
 was not taken, since its groups already reached 3.080 ns. The flow keeps
 run C, which was run three times with the same group report.
+
+Power
+-----
+
+The sign-off's power at the workload rose from 22.48 mW (release 2.2) to
+25.34 mW on run C's layout (``--record`` run of the power check in the
+working build). Split by the instances' names in the two power reports
+(read with a scratch script), the top's clock network takes it:
+
+==============================================  =========  =========  =====
+cells                                           2.2 (mW)   2.3 (mW)   cells
+                                                                      2.3
+==============================================  =========  =========  =====
+tree builder's buffers (``clkbuf*``)            3.821      5.205      285
+branch buffers                                  0.625      1.317      506
+balance cells                                   0.593      1.129      204
+leaf buffers                                    1.378      1.562      1,294
+==============================================  =========  =========  =====
+
+The tree builder made 266 buffers on the core clock's net where it had made
+150 on release 2.2's placement, before any balance. The lane views and,
+with them, the placement changed between the two; which of them made the
+tree larger was not read. The balance made 181 branch buffers ``sg13g2_buf_16``, which also
+serve it as a slow step, since their input loads the gate copy, and it
+chose ``sg13g2_buf_4`` for most balance cells, where release 2.2's were all
+``sg13g2_buf_1``. Run H, without ``sg13g2_buf_16`` branch buffers, gave
+0.499 ns; its power was not read.
 
 In run C the routing stage's balance was off by -0.002 ns on average
 (standard deviation 0.012 ns, at most +0.044 ns) once routed, and the ECO

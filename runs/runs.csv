@@ -89,3 +89,4 @@ balance_g,balance C with D's combination beyond 0.05 ns: groups to 3.080 ns; ske
 balance_c_timing,sign-off timing group on balance C: PASS; skew 0.470 ns (sign-off parasitics),0.186,,0.092,,,,
 balance_c_record,sign-off record run on balance C: 25.34 mW,0.186,,0.092,,,614225,23608
 clock_report_2p2,make clock-report on release 2.2's results with the limit 0.470 ns: FAIL at 0.661 ns,,,,,,,
+balance_h,balance C without buf_16 branch buffers (scratch folder): skew 0.499 ns (flow's parasitics),0.103,0.000,0.118,,0,,
