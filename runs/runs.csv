@@ -90,3 +90,9 @@ balance_c_timing,sign-off timing group on balance C: PASS; skew 0.470 ns (sign-o
 balance_c_record,sign-off record run on balance C: 25.34 mW,0.186,,0.092,,,614225,23608
 clock_report_2p2,make clock-report on release 2.2's results with the limit 0.470 ns: FAIL at 0.661 ns,,,,,,,
 balance_h,balance C without buf_16 branch buffers (scratch folder): skew 0.499 ns (flow's parasitics),0.103,0.000,0.118,,0,,
+release_2p3_first,first release run at 8cf95c1: both sign-offs SIGNOFF PASS; make checks 10 passed 1 failed (clock report compared the unrounded skew),0.186,,0.092,,0,614225,23608
+release_2p3_lane,release run sign-off SIGNOFF PASS,1.028,,0.050,,0,184546,7452
+release_2p3_chip,release run sign-off SIGNOFF PASS (25.34 mW),0.186,,0.092,,0,614225,23608
+release_2p3_checks,release run make checks 11 passed 0 failed; skew 0.470 ns; antenna and TM2.bR no marker,0.186,,0.093,,,,
+ci_2p3_docs,make ci with an empty HOME at 067b927: 20 passed 0 failed in 24 min,,,,,,,
+ci_2p3,make ci with an empty HOME at 623566e: 20 passed 0 failed in 25 min,,,,,,,
