@@ -13,33 +13,38 @@ you see at the pins and registers is in the Elbe-TRK interface.
 Release
 -------
 
-These notes are for release 2.2, the signed-off design. It keeps release
-2.1's RTL, pads, outline, floorplan and lane. Its two core rings keep 5 um
-apart, the kit's space beside a TopMetal2 line wider than 5 um (rule
-TM2.bR), where release 2.1's were 4 um apart, and its chip sign-off reads
-one Liberty view of each pad cell at each corner (Elbe-TRK release notes,
-section Release 2.2). Release 2.1 fixed two faults of the top's RTL that
-releases 1.0 to 2.0 share: the scheduler queues its
-late writes instead of dropping a late outcome behind another track's late
-write, and the core reset asserts at a clock edge and closes the enables of
-the track-state and history SRAMs, so that a chip reset that meets a table
-write leaves every track's words whole (Elbe-TRK release notes, section
-Release 2.1). Release 2.0 clocked the top's register banks through gates
-and rebuilt the chip's clock tree around them, and the SPI port takes no
-host frame until the third core clock edge after a chip reset. The lane
-(``trk_lane``) is release 1.0's, byte for byte.
+These notes are for release 2.3, the signed-off design. It keeps release
+2.2's RTL, pads, outline, floorplan, core rings and lane layout. Its routed
+clock balance brings the core clock skew over all levels to 0.470 ns, where
+release 2.2's layout gave 0.661 ns, and the lane's timing views are written
+from wires extracted as the sign-off extracts them, so their numbers differ
+from release 2.2's views of the same lane layout (Elbe-TRK release notes,
+section Release 2.3). Release 2.2 kept its two core rings 5 um apart, the
+kit's space beside a TopMetal2 line wider than 5 um (rule TM2.bR), and its
+chip sign-off reads one Liberty view of each pad cell at each corner.
+Release 2.1 fixed two faults of the top's RTL that releases 1.0 to 2.0
+share: the scheduler queues its late writes instead of dropping a late
+outcome behind another track's late write, and the core reset asserts at a
+clock edge and closes the enables of the track-state and history SRAMs, so
+that a chip reset that meets a table write leaves every track's words whole
+(Elbe-TRK release notes, section Release 2.1). Release 2.0 clocked the top's
+register banks through gates and rebuilt the chip's clock tree around them,
+and the SPI port takes no host frame until the third core clock edge after a
+chip reset. The lane's (``trk_lane``) GDS, LEF and netlist are release
+1.0's, byte for byte.
 
-Release 2.2 was built and signed off in one ``make signoff THREADS=8
-SIGNOFF_FLAGS=--release`` after ``make -j2 handoff-views`` in a fresh clone
-with an empty build folder (runs/release_2p2.rst). The GDS is written
+Release 2.3 was built with ``make -j2 handoff-views`` in a fresh clone with
+an empty build folder and signed off there at the release commit
+(runs/release_2p3.rst). The GDS is written
 without dates, so the views' SHA-256 in ``handoff/MANIFEST`` repeat from a
 clean build.
 
 =======================  ==============================================
 item                     value
 =======================  ==============================================
-release 2.2 commit       ``85e15ba``, in full
-                         ``85e15ba0be782d0965eab2952eae636b62c259a9``
+release 2.3 commit       ``623566e``, in full
+                         ``623566e28b555d79efcbb2d9e1bea39588ecbbed``
+release 2.2 commit       ``85e15ba0be782d0965eab2952eae636b62c259a9``
 release 2.1 commit       ``2f0edeab0e6f020d7f3604898dd8971f72a23855``
 release 2.0 commit       ``42b7edc8d8e27c92d17ed18af98d3852df82dccf``
 release 1.1 commit       ``9c38930``, with the build inputs of
@@ -53,9 +58,9 @@ tool versions            implementation tools as listed in
                          OpenROAD 26Q2, KLayout 0.30.8, Verilator 5.046
 =======================  ==============================================
 
-Releases 1.0 to 2.1 are rebuilt from a checkout of their commits with
+Releases 1.0 to 2.2 are rebuilt from a checkout of their commits with
 the same targets (runs/release.rst, runs/release_1p1.rst,
-runs/release_2p0.rst, runs/release_2p1.rst).
+runs/release_2p0.rst, runs/release_2p1.rst, runs/release_2p2.rst).
 
 The implementation tools, their versions and the step that each of them
 runs are listed in ``tools/README.rst``.
@@ -98,28 +103,29 @@ the PDK.
 Sign-off state
 --------------
 
-The lane and the chip of release 2.2 pass the sign-off command's release
+The lane and the chip of release 2.3 pass the sign-off command's release
 bars. The pending list holds one row of the project's own: the core clock
-skew misses its 0.45 ns budget (runs/clock_tree.rst).
+skew misses its 0.45 ns budget (runs/clock_balance.rst).
 
-===========================  ====================================  =================================  ==============================
-figure                       release 2.2                           release 2.1                        run (release 2.2)
-===========================  ====================================  =================================  ==============================
-lane, release sign-off       SIGNOFF PASS, 29 checks               SIGNOFF PASS, 29 checks            release run
-chip, release sign-off       SIGNOFF PASS, 33 checks               SIGNOFF PASS, 33 checks            release run
-setup slack, core clock      lane +1.028 ns, chip +0.291 ns        lane +1.028 ns, chip +0.232 ns     both sign-offs
-hold slack, fast corner      lane +0.050 ns, chip +0.086 ns        lane +0.050 ns, chip +0.090 ns     both sign-offs
-flat timing, all levels      setup +0.242 ns, hold +0.088 ns       setup +0.232 ns, hold +0.092 ns    ``make checks``
-reset at the table SRAMs     enables closed, setup +2.132 ns;      enables closed, setup +2.172 ns;   ``make checks`` (flat timing)
-                             earliest change hold +0.906 ns        earliest change hold +0.870 ns
-clock gating checks          setup +0.520 ns, hold +0.331 ns       setup +0.578 ns, hold +0.324 ns    ``make gating-paths``
-core clock skew, all levels  0.661 ns (budget 0.45 ns, pending)    0.607 ns                           ``make checks`` (clock report)
-DRC and LVS                  clean at both levels                  clean at both levels               both sign-offs
-TM2.bR, chip                 no marker                             2 markers (core rings 4 um apart)  ``make tm2-wide-space``
-stricter antenna deck        no marker in 31 rules                 no marker in 31 rules              ``make antenna-strict``
-power, workload, typical     chip 22.48 mW, each lane 3.849 mW     chip 22.66 mW, each lane 3.849 mW  both sign-offs
-static IR drop, both levels  0.16% VDD, 0.19% VSS                  0.15% VDD, 0.17% VSS               ``make checks``
-===========================  ====================================  =================================  ==============================
+===========================  ==================================  ==================================  ==============================
+figure                       release 2.3                         release 2.2                         run (release 2.3)
+===========================  ==================================  ==================================  ==============================
+lane, release sign-off       SIGNOFF PASS, 29 checks             the same                            release run
+chip, release sign-off       SIGNOFF PASS, 33 checks             the same                            release run
+setup slack, core clock      lane +1.028 ns, chip +0.186 ns      lane +1.028 ns, chip +0.291 ns      both sign-offs
+hold slack, fast corner      lane +0.050 ns, chip +0.092 ns      lane +0.050 ns, chip +0.086 ns      both sign-offs
+flat timing, all levels      setup +0.186 ns, hold +0.093 ns     setup +0.242 ns, hold +0.088 ns     ``make checks``
+reset at the table SRAMs     enables closed, setup +2.132 ns;    enables closed, setup +2.132 ns;    ``make checks`` (flat timing)
+                             earliest change hold +0.979 ns      earliest change hold +0.906 ns
+clock gating checks          setup +0.728 ns, hold +0.259 ns     setup +0.52                         0 ns, hold +0.331 ns
+                                                                                                     ``make gating-paths``
+core clock skew, all levels  0.470 ns (budget 0.45 ns, pending)  0.661 ns (budget 0.45 ns, pending)  ``make checks`` (clock report)
+DRC and LVS                  clean at both levels                the same                            both sign-offs
+TM2.bR, chip                 no marker                           the same                            ``make tm2-wide-space``
+stricter antenna deck        no marker in 31 rules               the same                            ``make antenna-strict``
+power, workload, typical     chip 25.34 mW, each lane 3.849 mW   chip 22.48 mW, each lane 3.849 mW   both sign-offs
+static IR drop, both levels  0.18% VDD, 0.20% VSS                0.16% VDD, 0.19% VSS                ``make checks``
+===========================  ==================================  ==================================  ==============================
 
 The figures of releases 1.0 to 2.0 are in the Elbe-TRK release notes;
 runs/eco.rst sets 1.0 and 1.1 side by side.
@@ -307,20 +313,20 @@ of each interface.
 =========================  ==============================================  ========================
 interface                  board timing                                    tightest flat slack
 =========================  ==============================================  ========================
-sample bus                 1.0 ns min, 5.0 ns max after ``samp_clk`` rise  setup, slow +2.061 ns
-SPI inputs                 20 ns max after ``spi_sclk`` rise, 0 ns min     hold, fast +0.478 ns
-SPI output (``spi_miso``)  valid 25 ns before the sampling ``spi_sclk``    hold, fast +2.279 ns
+sample bus                 1.0 ns min, 5.0 ns max after ``samp_clk`` rise  setup, slow +1.782 ns
+SPI inputs                 20 ns max after ``spi_sclk`` rise, 0 ns min     hold, fast +0.715 ns
+SPI output (``spi_miso``)  valid 25 ns before the sampling ``spi_sclk``    hold, fast +2.277 ns
                            rise, 0 ns min
-``irq``, ``status[1:0]``   asynchronous, 20 ns from register to pad        max, slow +12.885 ns
+``irq``, ``status[1:0]``   asynchronous, 20 ns from register to pad        max, slow +13.587 ns
 scan inputs                10 ns max, 0 ns min after ``clk`` rise          ``scan_in`` hold, fast
-                                                                           +0.673 ns
-scan outputs               valid 10 ns before ``clk`` rise, 0 ns min       hold, fast +2.801 ns
+                                                                           +0.679 ns
+scan outputs               valid 10 ns before ``clk`` rise, 0 ns min       hold, fast +2.756 ns
 ``rst_n``, ``pps``         asynchronous, through synchronizers             not timed
 =========================  ==============================================  ========================
 
 The flat slacks are those of ``make checks`` in the release run of release
-2.2 (its table in doc/interface_timing.rst), and every row meets its budget.
-The hold slack of ``scan_en`` in shift is +0.706 ns. Every output pad is
+2.3 (its table in doc/interface_timing.rst), and every row meets its budget.
+The hold slack of ``scan_en`` in shift is +0.648 ns. Every output pad is
 sg13g2_IOPadOut16mA, whose rising delay into 10 pF is 4.46 ns at the slow
 corner. The pads are timed with the kit's I/O Liberty at 3.0 V (slow) and
 3.6 V (fast) on ``IOVDD``.
@@ -338,28 +344,28 @@ technology LEF's 15 mA/um, which gives 1,050 mA. The currents below come
 from the sign-off power solver at the typical corner (1.20 V) with the
 workload's activity, in the sign-off runs of the release 1.0 chip, of the
 release 1.1 ECO, of release 2.0's chip on the working build and of the
-release runs of releases 2.1 and 2.2, and were
+release runs of releases 2.1, 2.2 and 2.3, and were
 read by ``scripts/current_density.py`` as ``make current-density`` (``make
 checks``) runs it.
 
-=====  ========  ===============  =================  =================  =================  =================  =================  ===========
-pad    supply    instance         release 1.0 (mA)   release 1.1 (mA)   release 2.0 (mA)   release 2.1 (mA)   release 2.2 (mA)   rating (mA)
-=====  ========  ===============  =================  =================  =================  =================  =================  ===========
-15     VDD       u_pad_vdd_0      10.65              8.74               5.20               5.00               4.98               1,050
-16     VSS       u_pad_vss_0      7.07               5.24               3.22               3.11               3.09               1,050
-23     VSS       u_pad_vss_1      4.68               9.53               4.99               4.69               4.65               1,050
-24     VDD       u_pad_vdd_1      4.47               7.27               3.76               3.51               3.47               1,050
-40     VSS       u_pad_vss_2      13.02              5.70               2.93               2.63               2.60               1,050
-41     VDD       u_pad_vdd_2      13.65              6.64               3.34               3.02               3.00               1,050
-42     VSS       u_pad_vss_3      7.19               1.74               0.87               0.80               0.79               1,050
-43     VDD       u_pad_vdd_3      3.65               3.09               1.55               1.41               1.40               1,050
-44     VSS       u_pad_vss_4      0.91               4.48               2.23               2.06               2.04               1,050
-45     VDD       u_pad_vdd_4      0.06               2.45               1.23               1.13               1.12               1,050
-48     VDD       u_pad_vdd_5      0.04               2.87               1.47               1.36               1.35               1,050
-49     VSS       u_pad_vss_5      0.07               4.53               2.35               2.18               2.17               1,050
-51     VSS       u_pad_vss_6      4.52               7.08               4.12               3.84               3.81               1,050
-52     VDD       u_pad_vdd_6      5.02               6.32               3.68               3.44               3.42               1,050
-=====  ========  ===============  =================  =================  =================  =================  =================  ===========
+=====  ========  ===============  =================  =================  =================  =================  =================  =================  ===========
+pad    supply    instance         release 1.0 (mA)   release 1.1 (mA)   release 2.0 (mA)   release 2.1 (mA)   release 2.2 (mA)   release 2.3 (mA)   rating (mA)
+=====  ========  ===============  =================  =================  =================  =================  =================  =================  ===========
+15     VDD       u_pad_vdd_0      10.65              8.74               5.20               5.00               4.98               5.49               1,050
+16     VSS       u_pad_vss_0      7.07               5.24               3.22               3.11               3.09               3.40               1,050
+23     VSS       u_pad_vss_1      4.68               9.53               4.99               4.69               4.65               5.29               1,050
+24     VDD       u_pad_vdd_1      4.47               7.27               3.76               3.51               3.47               3.99               1,050
+40     VSS       u_pad_vss_2      13.02              5.70               2.93               2.63               2.60               3.04               1,050
+41     VDD       u_pad_vdd_2      13.65              6.64               3.34               3.02               3.00               3.48               1,050
+42     VSS       u_pad_vss_3      7.19               1.74               0.87               0.80               0.79               0.91               1,050
+43     VDD       u_pad_vdd_3      3.65               3.09               1.55               1.41               1.40               1.61               1,050
+44     VSS       u_pad_vss_4      0.91               4.48               2.23               2.06               2.04               2.33               1,050
+45     VDD       u_pad_vdd_4      0.06               2.45               1.23               1.13               1.12               1.28               1,050
+48     VDD       u_pad_vdd_5      0.04               2.87               1.47               1.36               1.35               1.53               1,050
+49     VSS       u_pad_vss_5      0.07               4.53               2.35               2.18               2.17               2.44               1,050
+51     VSS       u_pad_vss_6      4.52               7.08               4.12               3.84               3.81               4.19               1,050
+52     VDD       u_pad_vdd_6      5.02               6.32               3.68               3.44               3.42               3.75               1,050
+=====  ========  ===============  =================  =================  =================  =================  =================  =================  ===========
 
 In release 1.0, pads 45, 48 and 49 carried less than 0.1 mA each, because
 that layout joins the core ring to the pad cells' supply rails on the east
@@ -370,10 +376,11 @@ row (runs/supply_pads.rst). The release 1.1 ECO adds a strap from the core
 ring to each of the 11 core supply pads of the north and south rows, and
 release 2.0's chip flow places the same straps. In release 1.1 every core
 pad carried 1.7 to 9.5 mA; release 2.0, which draws about half the current,
-puts 0.9 to 5.2 mA on each, release 2.1 0.8 to 5.0 mA and release 2.2
-0.8 to 5.0 mA. The static drop over both levels is 0.16% on ``VDD`` and
-0.19% on ``VSS`` in release 2.2 (0.15% and 0.17% in 2.1, 0.16% and 0.18% in
-2.0, 0.27% and 0.28% in 1.1). Every pad stays far below
+puts 0.9 to 5.2 mA on each, release 2.1 0.8 to 5.0 mA, release 2.2
+0.8 to 5.0 mA and release 2.3 0.9 to 5.5 mA. The static drop over both
+levels is 0.18% on ``VDD`` and 0.20% on ``VSS`` in release 2.3 (0.16% and
+0.19% in 2.2, 0.15% and 0.17% in 2.1, 0.16% and 0.18% in 2.0, 0.27% and
+0.28% in 1.1). Every pad stays far below
 its rating.
 
 The I/O supply pads are not in the power solver's model. The table below
@@ -458,9 +465,11 @@ Each of these is written down where it is measured.
 * The spare cells take 1.25% of the top's logic against the planned 1%,
   two of the 46 groups lie more than 50 um from their tie cell, and the
   lane has none.
-* The core clock skew across the levels is 0.661 ns against 0.45 ns, with
-  release 2.0's tree flow (runs/clock_tree.rst); release 2.1's layout gave
-  0.607 ns.
+* The core clock skew across the levels is 0.470 ns against 0.45 ns, after
+  the routing and ECO stages' clock balance (runs/clock_balance.rst);
+  release 2.2's layout gave 0.661 ns and release 2.1's 0.607 ns. The
+  balance's buffers and the larger tree of this placement draw 2.86 mW
+  more than release 2.2's clock network.
 * A lane is taken 1,024 samples before its burst.
 * A saturated history offset, intervals of seconds and the sample time's
   wrap are reached by the project's own predictor and scheduler unit

@@ -1,6 +1,110 @@
 Elbe-TRK release notes
 ======================
 
+Release 2.3
+-----------
+
+=======================  ======================================================
+item                     value
+=======================  ======================================================
+commit                   ``623566e``, in full
+                         ``623566e28b555d79efcbb2d9e1bea39588ecbbed``
+change                   the routed clock balance in the routing and ECO
+                         stages; the lane's timing views from an
+                         extraction as the sign-off extracts; the clock
+                         report's skew limit
+function                 release 2.2's: the RTL, pads, outline, floorplan,
+                         core rings and the lane's layout are unchanged
+lane                     its GDS, LEF and netlist have release 1.0's
+                         SHA-256; its three Liberty views are new
+                         (``handoff/MANIFEST``)
+power at the workload    25.34 mW, against 22.48 mW for release 2.2
+release run              ``make -j2 handoff-views`` in a fresh clone with an
+                         empty build folder; at the release commit ``make
+                         signoff-top``, ``make checks`` and ``make
+                         handoff`` in one chain, ``make antenna-strict``
+                         and ``make tm2-wide-space`` beside it, at
+                         ``THREADS=8`` and the release bars
+                         (runs/release_2p3.rst)
+=======================  ======================================================
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2's core clock skew over all levels was 0.661 ns at the slow
+corner with derates, where release 2.1's was 0.607 ns and the budget is
+0.45 ns (design review, findings 17, 30 and 31). The routing stage's clock
+balance had no step smaller than an ``sg13g2_buf_1``, which overshot its
+target ahead of lanes 0 and 1, so those lanes stayed 0.18 ns early, and it
+timed the lanes by a timing view written from the router's extraction,
+0.05 ns short of the lane's tree on the sign-off's parasitics. The lane's
+views are now written from an extraction as the sign-off extracts. The
+balance tries buffers of four sizes as its fine steps, brings the latest
+groups down by their own cells' sizes before it sets its target, undoes
+each change that the legalizer moves more than 25 um, and runs a second
+time in the ECO stage on the routed chip. The skew is 0.470 ns; the budget
+stays missed by 0.020 ns and stays on the pending list, whose figure ``make
+clock-report`` now holds (runs/clock_balance.rst).
+
+The new lane views changed the chip's placement, so the chip was placed and
+routed again. The top's clock network draws 2.86 mW more: the tree builder
+made 266 buffers on the core clock where it made 150, and the balance chose
+larger buffers. The chip's cell area grew by 3.3% to 614,225 um2, the
+utilization to 57.7%, and the placement sites 46 spare groups, one more.
+
+Runs
+~~~~
+
+==================================  ===================================================
+run                                 result
+==================================  ===================================================
+release run, lane, release bars     ``SIGNOFF PASS trk_lane: 29 passed``; faults 4 of
+                                    4, record 17 of 17
+release run, chip, release bars     ``SIGNOFF PASS elbe_trk: 33 passed``; rebuilt 10 of
+                                    10, levels, goals 6 of 6, faults 13 of 13, record
+                                    19 of 19; setup +0.186 ns, hold +0.092 ns, 25.34 mW
+release run, ``make checks``        11 passed, 0 failed: ``gaps`` with 26 records
+                                    equal, 192 reset runs over 48 seeds, the SRAM reset
+                                    check on the routed chip, scan flush, flat timing
+                                    +0.186 / +0.093 ns with the reset at the table
+                                    SRAMs, 46 of 46 interface rows, skew 0.470 ns
+                                    within the pending figure, utilization 57.7%,
+                                    current density, IR drop 0.18% / 0.20%
+release run, stricter antenna deck  ``ANTENNA PASS``, no marker in 31 rules
+release run, TM2.bR                 ``TM2.bR PASS: no marker in elbe_trk``
+release run, ``make handoff``       ``MANIFEST`` equal to the committed one (14 files);
+                                    ``MANIFEST.signoff`` written (9 files)
+release run, gating paths           setup +0.728 ns (slow), hold +0.259 ns (fast), both
+                                    modes (``make gating-paths``)
+clock report, release 2.2's layout  ``FAIL: core clock clk skew 0.661 ns above its
+                                    limit of 0.470 ns``
+CI (``make ci``, empty HOME)        20 passed, 0 failed in 24 minutes at ``067b927``;
+                                    20 passed, 0 failed in 25 minutes at the release
+                                    commit
+==================================  ===================================================
+
+What 2.3 closes
+~~~~~~~~~~~~~~~
+
+* The core clock skew over all levels is below release 2.1's 0.607 ns and
+  release 2.2's 0.661 ns, at 0.470 ns on the sign-off's parasitics, with
+  every other sign-off figure met and the core rings 5 um apart.
+* ``make clock-report`` fails above the pending list's figure for the core
+  clock's skew, as it does on release 2.2's layout.
+* The lane's slow timing view gives the lane's clock tree within 8 ps of
+  its sign-off parasitics.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+* The core clock skew misses its 0.45 ns budget by 0.020 ns and stays the
+  one row of ``signoff/pending``. Each lane's registers spread by 0.38 ns
+  between early and late arrival, the derates' share, so the budget leaves
+  0.07 ns for the lanes' and branches' spread, and the smallest new delay
+  cell adds about 0.1 ns (runs/clock_balance.rst).
+* The chip draws 2.86 mW more than release 2.2, in the top's clock network.
+* The open items of release 2.2 below stay open.
+
 Release 2.2
 -----------
 
